@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it. Findings
+R1 to R11 came from the review of the first plan, and S1 to S6 from a second review of the plan
+and requirements. Each row gives the failing case, its severity, the fix and the test or run
+that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A residual of 9 needs 10 bins, more than an 8-bin queue holds, so a queue that must take a
+       whole coefficient's bins never has room and the pipeline stalls for good.
+     - high
+     - Queues hold whole coefficients and the engine expands the head entry into bins.
+     - ``maxres`` (34-bin coefficients against the model)
+   * - R2
+     - With engine ``i mod 4`` by word position, engine 0 takes column 0 of every component. A
+       window whose only nonzero residuals are in column 0 has b = 1.08 but 512 bins on one
+       engine, so 3.0 coefficients per cycle.
+     - high
+     - Sub-stream ``(x + y) mod ENGINES``. The model reports the busiest engine's bins.
+     - model throughput report (``colheavy``), ``workload`` figure
+   * - R3
+     - A stall between E1 and E2 lost the macro's read data, and in pass 1 a wrong level was
+       written back.
+     - high
+     - Reads only on an advancing edge, and a read-data register that keeps the word.
+     - ``backpressure``
+   * - R4
+     - At a pass boundary pass 1 writes macro 2 of a bank while pass 2 reads macro 0, so a shared
+       row register breaks one of them.
+     - medium
+     - One row register per macro.
+     - every window of ``workload``, and the no-read-during-write assertion
+   * - R5
+     - A synchronized ``hresetn`` held the slave in reset two cycles after release and dropped a
+       first-cycle write.
+     - high
+     - ``hresetn`` is taken directly as a synchronous reset.
+     - ``first_access``
+   * - R6
+     - ``rst_n`` falling late in a cycle left ``base_ready`` high at the next edge, so the
+       upstream counted a beat that the block discarded.
+     - high
+     - Ready and valid outputs are registered and reset from the synchronized core reset (see S6).
+     - ``resets`` (protocol monitor)
+   * - R7
+     - After an odd number of applies, a reset of one side returned a toggle to 0 and the other
+       side saw a spurious apply.
+     - high
+     - Level handshakes that return to idle on either reset, and a status bit for a core reset
+       since the last apply.
+     - ``reset_apply``
+   * - R8
+     - Shadow registers written during the wait for the copy were taken half.
+     - high
+     - An apply loads a hold set that stays frozen until the apply ends.
+     - ``shadow``
+   * - R9
+     - Windows run back to back, so no cycle was free to switch parameters.
+     - high
+     - Each window latches its parameters with its first group and carries them with every
+       group (see S2).
+     - ``window_apply``
+   * - R10
+     - With ``scan_en`` at 1 by case analysis the flow saw shift paths behind clock gates as
+       unclocked and gave them no hold repair.
+     - medium
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free.
+     - ``shift`` hold at FF in the sign-off run
+   * - R11
+     - A latency endpoint at the bin register counted the wait behind a queued coefficient.
+     - medium
+     - The endpoint is the queue write at E10.
+     - latency probe on the workload
+   * - S1
+     - With 4 engines, engine 3 still holds four 34-bin pass 1 coefficients while engine 0
+       finishes pass 1 and fills a pass 2 word, which leaves before engine 3's last pass 1 word.
+       A decoder that splits passes at ``bs_last`` then puts it into pass 1.
+     - high
+     - The packer takes an engine's words of the next pass only after every engine's final word
+       of the current pass has been sent.
+     - ``maxres``, ``backpressure``; packer unit test
+   * - S2
+     - Two applies inside one window: the second overwrites the idle set, which is the set the
+       running window still uses.
+     - high
+     - The two core sets are replaced by one active set and a per-window latch of the window's
+       three parameters, taken with its first group. An apply written while one is pending is
+       ignored.
+     - ``window_apply``, ``shadow``
+   * - S3
+     - Groups 0 and 1 back to back with a stall on the edge after W1's read: the read-data
+       register must keep W0 for E3, so W1 is lost.
+     - high
+     - A spill register per bank takes the macro output when a stall follows a read, and the
+       read-data register loads from it at the next advance.
+     - ``backpressure``
+   * - S4
+     - The closed-form rate ``min(4, ENGINES / b)`` ignores where the bins fall. With 6 engines
+       and dense low-frequency luma the rate is about 3.0, not 3.64.
+     - high
+     - ``ENGINES`` and the queue depth are chosen from a cycle-by-cycle queue model of the
+       sustained workload.
+     - model throughput report, ``workload`` figure
+   * - S5
+     - ``hresetn`` reaching the hold set while the core copies it made the core copy cleared or
+       changing values.
+     - high
+     - The hold set has no reset and is loaded only when both handshake sides are idle. An
+       apply interrupted by ``hresetn`` completes whole or has no effect.
+     - ``reset_apply``
+   * - S6
+     - ``rst_n`` falling 0.2 ns before an edge gated ``base_ready`` too late for the upstream's
+       setup, so the two sides disagreed about a beat.
+     - high
+     - ``rst_n`` is synchronized on assertion as well as release, and the port handshakes are
+       reset from the synchronized reset. The delay is stated in the *Interface* document.
+     - ``resets`` (offsets inside the cycle)

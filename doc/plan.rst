@@ -1,0 +1,416 @@
+Scalable refinement coder
+=========================
+
+The scalable refinement coder (``src_top``) is the enhancement-layer entropy coder of the NVR
+transcoding SoC. For each 32x32 window it makes two passes, one for each enhancement layer.
+A pass reads the window's base levels four per cycle, reconstructs them with the base step,
+requantizes them onto the enhancement step, forms the refinement residual against the incoming
+enhancement coefficient and codes the residual with context-adaptive binary arithmetic coding.
+The block is one flat level on ASAP7 with a seven-layer stack (M1 to M7). It contains ten SRAM
+macros and is sized for about 50,000 placed instances.
+
+This document is the specification. The ports, registers and every ordering rule that is
+visible outside the block are given in the *Interface* document. The reference model in
+``model/`` implements this document bit for bit.
+
+Rate
+----
+
+One window holds 1,536 levels: 1,024 luma and 256 each of Cb and Cr. At four coefficients per
+cycle a pass takes 384 cycles and a window 768, which is 1.33 Gpixel/s at 1.0 GHz. The chip
+needs 995 Mpixel/s, one window every 1,029 ns, so the block keeps up down to 2.99 coefficients
+per cycle. The sustained workload below must reach 3.5 coefficients per cycle (878 cycles a
+window).
+
+Data flow
+---------
+
+Base levels arrive on ``base_`` and are written into the fill bank. Enhancement coefficients
+arrive on ``enh_`` in pass order, 384 beats for layer 1 and then 384 beats for layer 2 of the
+same window. Each accepted enhancement beat (a group of four coefficients) is paired with the
+base word of the same index read from the pass's base bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Count
+     - Function
+   * - Input registers
+     - ``src_in_skid``
+     - 2
+     - skid registers for ``base_`` and ``enh_`` at the west pins
+   * - Sequencer
+     - ``src_seq``
+     - 1
+     - window and pass order, bank roles, framing checks, stream flags, pipeline stall
+   * - Bank
+     - ``src_bank``
+     - 3
+     - three 128x64 macros, a row register per macro, read-data and spill registers
+   * - Lane
+     - ``src_lane``
+     - 4
+     - reconstruction, requantization, coefficient quantization, residual
+   * - Context select
+     - ``src_ctx_sel``
+     - 1
+     - context class of each coefficient from its prediction and coded neighbors
+   * - Coefficient router
+     - ``src_bin_route``
+     - 1
+     - sends each coefficient to its sub-stream's engine queue
+   * - Engine
+     - ``src_bac``
+     - ``ENGINES``
+     - coefficient queue, binarization, two context sets, coding loop, word output
+   * - Context store
+     - ``src_ctx_store``
+     - 1
+     - saves and loads context sets through the 256x128 macro
+   * - Packer
+     - ``src_packer``
+     - 1
+     - pass header and sub-stream words onto ``bs_``
+   * - AHB slave
+     - ``src_ahb_regs``
+     - 1
+     - AHB-Lite slave and register file in the ``hclk`` domain
+   * - Crossing
+     - ``src_cdc``
+     - 1
+     - parameter apply handshake, status snapshot handshake, active parameter set
+   * - Wrappers
+     - ``src_sram_128x64``, ``src_sram_256x128``, ``src_clock_gate``, ``src_sync``, ``src_reset_sync``
+     -
+     - kit macros and cells
+
+``ENGINES`` is a constant in ``src_pkg`` with the range 4 to 6. Each engine codes one bin per
+cycle. Its value is set from the first synthesis and the model, as recorded in the run records.
+
+Window layout
+-------------
+
+A window is 384 words of four 16-bit levels. Word ``w`` holds the levels of one row at four
+consecutive columns, with the level of column ``x0 + j`` in bits ``16j+15:16j``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Component
+     - Row ``y``
+     - First column ``x0``
+   * - 0 to 255
+     - luma (32x32)
+     - ``w / 8``
+     - ``4 (w mod 8)``
+   * - 256 to 319
+     - Cb (16x16)
+     - ``(w - 256) / 4``
+     - ``4 ((w - 256) mod 4)``
+   * - 320 to 383
+     - Cr (16x16)
+     - ``(w - 320) / 4``
+     - ``4 ((w - 320) mod 4)``
+
+The enhancement beat ``w`` of a pass carries the four signed 16-bit coefficients of the same
+positions in the same bit order.
+
+Quantization
+------------
+
+Every stream ``s`` has three quantization parameters in the register file: ``qp_base`` for the
+base layer, ``qp_l1`` for layer 1 and ``qp_l2`` for layer 2, each 0 to 51. Pass 1 uses the base
+step ``qb = qp_base`` and the enhancement step ``qe = qp_l1``. Pass 2 uses ``qb = qp_l1`` and
+``qe = qp_l2``. With the tables
+
+* ``S = {40, 45, 51, 57, 64, 72}`` (reconstruction scale)
+* ``Q = {26214, 23302, 20560, 18396, 16384, 14564}`` (quantization scale)
+
+each lane computes for base level ``b`` and coefficient ``c``:
+
+* reconstruction ``t = clip16(((b * S[qb mod 6]) << (qb / 6) + 32) >> 6)``
+* prediction ``p = quant(t, qe)``
+* enhancement level ``e = quant(c, qe)``
+* residual ``r = e - p`` (17 bits, from -65535 to 65535)
+
+where ``quant(v, q) = sign(v) * clip((|v| * Q[q mod 6] + 2^(13 + q/6)) >> (14 + q/6))``, the
+magnitude is clipped to 32767 for a positive and 32768 for a negative value, ``>>`` is an
+arithmetic shift and ``clip16`` saturates to -32768 to 32767. In pass 1 the enhancement level
+``e`` is written back as the base level of pass 2.
+
+Sub-streams and contexts
+------------------------
+
+The coefficient at column ``x`` and row ``y`` of its component belongs to sub-stream
+``(x + y) mod ENGINES``, and engine ``k`` codes sub-stream ``k``. The four coefficients of a
+group lie at consecutive columns of one row, so they always go to four different engines.
+
+The context class of a coefficient is formed from its prediction and its coded neighbors:
+
+* ``a = min(|p|, 3)``
+* ``n`` = the number of nonzero residuals among the left neighbor ``(x - 1, y)`` and the upper
+  neighbor ``(x, y - 1)`` of the same component and pass, where a position outside the
+  component counts as zero
+
+Each engine holds 16 contexts of a 6-bit state and an MPS bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bin
+     - Present when
+     - Value
+     - Coding
+   * - significance
+     - always
+     - ``r != 0``
+     - context ``3a + n``
+   * - sign
+     - ``r != 0``
+     - ``r < 0``
+     - bypass
+   * - greater than one
+     - ``r != 0``
+     - ``|r| > 1``
+     - context ``12 + a``
+   * - remainder
+     - ``|r| > 1``
+     - order-0 Exp-Golomb of ``|r| - 2``
+     - bypass
+
+The order-0 Exp-Golomb code of ``v`` is ``k`` ones, one zero and the ``k`` low bits of
+``v + 1`` (most significant first), where ``k = floor(log2(v + 1))``. A coefficient therefore
+costs 1 bin when ``r = 0``, 3 when ``|r| = 1`` and at most 34 (``k = 15``).
+
+Arithmetic coding
+-----------------
+
+The coder is the multiplication-free binary arithmetic coder of H.264 and HEVC with a 9-bit
+range and the 64-state probability tables of those standards (``rangeTabLPS`` and
+``transIdxLps``). An engine keeps ``range`` (9 bits, starting at 510) and ``low`` (10 bits,
+starting at 0). Every bin takes one engine cycle.
+
+For a regular bin on a context with state ``s`` and MPS ``m``:
+
+* ``rlps = rangeTabLPS[s][(range >> 6) & 3]`` and ``rmps = range - rlps``
+* if the bin equals ``m``: ``range = rmps``, ``add = 0``, ``s = min(s + 1, 62)``
+* otherwise: ``range = rlps``, ``add = rmps``, ``m`` is inverted when ``s = 0``, and
+  ``s = transIdxLps[s]``
+* ``d`` is the number of left shifts that bring ``range`` into 256 to 511, and
+  ``range = range << d``
+* ``T = (low + add) << d``
+
+A bypass bin ``b`` leaves ``range`` alone, with ``d = 1`` and ``T = (low << 1) + b * range``.
+The terminating bin at the end of a pass uses ``range = range - 2``, ``add = range``, ``d = 7``
+and ``T = (low + add) << 7``. After each bin ``low = T mod 1024`` and the value
+``V = T >> 10`` (``d + 1`` bits) is passed to the bit output.
+
+Consecutive bins on one context see the updated state, so the loop of range subdivision,
+renormalization and context update closes in one cycle.
+
+Bit output
+----------
+
+The bit output keeps an accumulator ``acc`` of ``f`` bits and one carry position above them.
+After each bin ``acc = (acc << d) + V`` and ``f = f + d``, so the top bit of ``V`` carries into
+the bits already accumulated. When ``f`` reaches 56, the 57 bits ``u = acc >> (f - 56)`` form
+a unit (a carry bit and 56 data bits), ``acc`` keeps its low ``f - 56`` bits and ``f`` falls by
+56. A unit is released only when it can take no further carry:
+
+* a unit of 56 ones without carry is counted and held
+* any other unit adds its carry bit to the held unit, which is then sent, followed by the counted
+  units of ones (which become zeros if the carry was set), and the new unit's data bits are held
+
+The first bit of every sub-stream is the code value's bit of weight 1/2, which is always 0, and
+is sent like any other. At the end of a pass the engine codes the terminating bin and then the
+three flush bits ``low[9]``, ``low[8]`` and 1 (``d = 3`` with no carry). What remains in
+``acc`` is padded with zeros to 56 bits and taken as a unit, the held unit and the counted units
+are sent, and the last unit sent is marked final. Each unit travels as one bitstream word.
+
+A decoder reads each sub-stream's payload bits in order, discards the first bit, loads the
+9-bit offset and then follows the standard decoding process. Padding and the bits of later
+words are never needed to decode a pass.
+
+Bitstream words
+---------------
+
+Every pass starts with a header word, followed by the words of its sub-streams. Words of one
+sub-stream are in order, and words of different sub-streams may interleave in any order. Every
+word of a pass is sent before any word of the next pass, and ``bs_last`` marks the last word of
+the pass, which is the final word of one of its sub-streams.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Header word
+     - Data word
+   * - 63:61
+     - 7
+     - sub-stream ``k``
+   * - 60
+     - 0
+     - final word of this sub-stream in this pass
+   * - 59:56
+     - stream ``s``
+     - 0
+   * - 55:0
+     - ``{layer, init, ENGINES[2:0], window[15:0], 35'b0}``
+     - 56 payload bits, the first at bit 55
+
+``layer`` is 0 for pass 1 and 1 for pass 2. ``init`` is 1 when the window started from the
+initial context states. ``window`` counts windows from 0 after the core reset, in the order of
+their first base beat.
+
+Context sets
+------------
+
+The 256x128 macro holds one saved context set in each word at address
+``{s[3:0], layer, k[2:0]}``, context ``i`` in bits ``8i+6:8i`` (state in the low six bits, MPS
+above, bit ``8i+7`` zero). The initial state of every context is state 0 with MPS 0.
+
+A flag for each stream records that its saved sets are valid. The flags are cleared by the core
+reset. When the first base beat of a window is accepted, the window is marked ``init`` if
+``base_init`` is high or the stream's flag is clear, and the flag is then set. An ``init`` window
+starts both passes from the initial states. Otherwise pass 1 and pass 2 start from the sets that
+the stream's previous window left for layer 0 and layer 1.
+
+Every engine has an active and a shadow set. It takes the first bin of a new pass from the
+shadow set, which then becomes active. The set of the finished pass is written to the macro,
+and the new shadow set is loaded for the pass after next. A load of a word always follows the
+save of the same word that was issued before it, because each engine's saves and loads are
+served in order. An engine waits for its shadow set when the load is not complete at the start
+of a pass.
+
+Pipeline and latency
+--------------------
+
+A group is accepted at edge E0 and written into its engines' queues at E10. With no stall in
+between, the latency is exactly 10 cycles. The specification's bound is 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work
+   * - E0
+     - accept
+     - group captured in the enhancement input register, row address loaded
+   * - E1
+     - bank read
+     - base macro samples the address
+   * - E2
+     - read data
+     - 64-bit word registered beside its macro
+   * - E3
+     - bank select
+     - the pass's bank column selected and carried to the lanes
+   * - E4, E5
+     - reconstruct
+     - product, shift, rounding and clip
+   * - E6, E7
+     - requantize
+     - prediction and enhancement level
+   * - E8
+     - residual
+     - residual registered, pass 1 write-back data loaded
+   * - E9
+     - context
+     - context class of each coefficient, routed to its engine
+   * - E10
+     - engine
+     - each coefficient written into its engine's queue
+
+Every stage advances together. The pipeline stalls, and ``enh_ready`` falls, when the group at
+E9 would find one of its engines' queues without room. A stall holds every stage, so it adds
+its own length to the latency. A base macro is read only on an advancing edge. The word it
+returns is captured in the read-data register at the next advancing edge, or in a spill
+register when that edge stalls, and the read-data register then loads from the spill register
+at the next advance.
+
+Each queue holds 8 coefficients (residual, context class, end-of-pass mark). The engine expands
+its head entry into bins, one a cycle, so a long remainder never wedges a queue. The group
+carrying word 383 of a pass marks its four coefficients as the pass's last, and every other
+engine receives an entry that only ends the pass.
+
+Each window's three quantization parameters are taken from the active parameter set when its
+first pass 1 group is accepted, and carried with every group of the window. An apply therefore
+takes effect from the first window that starts after it, and a window never mixes two sets.
+
+Memories and banks
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Instance
+     - Use
+   * - fakeram7_128x64
+     - 9
+     - ``u_bank_<b>/u_mem_<m>/u_macro``
+     - word ``w`` of a window in macro ``w / 128``, row ``w mod 128``
+   * - fakeram_256x128
+     - 1
+     - ``u_ctx_store/u_mem/u_macro``
+     - saved context sets
+
+Window ``n`` is filled into bank ``2n mod 3``. Its pass 1 reads that bank and writes the
+enhancement levels into bank ``(2n + 1) mod 3``, which its pass 2 reads. The fill of window
+``n + 1`` runs during window ``n``. A fill starts only when its bank is free, that is when the
+last read of the pass 2 that used it has been issued, and a pass 1 starts only when its window's
+fill is complete. The write-back of pass 1's word ``w`` happens one cycle after E8, and pass 2's
+first reads fall in macro 0 while pass 1's last writes fall in macro 2, so a macro never reads
+and writes in one cycle. Each macro has its own row register because of that overlap.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Uncertainty (setup, hold)
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - 30 ps, 10 ps
+   * - ``hclk``
+     - 2.5 ns
+     - 10 ns
+     - 75 ps, 10 ps
+
+The two clocks are asynchronous, and every crossing is inside ``src_cdc`` and ``src_sync``.
+``rst_n`` is sampled by a two-stage synchronizer in both directions, so the core reset is
+asserted and released on ``clk`` edges. All core registers, port handshakes included, are reset
+synchronously from it. ``hresetn`` is synchronous to ``hclk`` and resets the AHB slave directly.
+In ``test_mode`` the synchronizer is bypassed and ``rst_n`` drives the core reset. The
+registers that hold data across a crossing (the hold set and the status snapshot) have no
+reset, so a reset on the other side can never tear them.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz, ``scan_en`` and
+``test_mode`` are 1, and every clock gate passes the clock. Scan is full scan in 16 chains,
+chains 0 to 14 on ``clk`` and chain 15 on ``hclk``, stitched by location after placement, with
+the synchronizers' flip-flops left out. Clock gates are ASAP7 ICG cells with SE on ``scan_en``.
+
+Sustained workload
+------------------
+
+The workload is 16 streams of back-to-back windows with every input valid and ``bs_ready``
+high. Coefficients are drawn from a Laplacian distribution whose standard deviation falls with
+frequency, ``256 * 2^(-(x+y)/3)`` for luma and ``128 * 2^(-(x+y)/2)`` for chroma, clipped to
+16 bits. The base levels are ``quant(c, qp_base)``. The quantization parameters are six apart
+per layer (``qp_base = 32``, ``qp_l1 = 26``, ``qp_l2 = 20``), so each enhancement step is half
+the previous one. The distribution and parameters describe a typical operating point and were
+fixed before any throughput was measured.
+
+The model reports, for this workload and for a column-heavy window, the average bins per
+coefficient, the busiest engine's bins per pass and the coefficients per cycle from a
+cycle-by-cycle model of the queues for ``ENGINES`` of 4, 5 and 6.

@@ -1,0 +1,81 @@
+kind = "block"
+kit = "asap7"
+cells = 100000                      # twice the planned 50,000 placed instances
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+[power]
+macro_mw = { fakeram7_128x64 = 1.5, fakeram_256x128 = 4.0 }
+
+[timing]
+max_delay_ns = 1.0                  # crossings between clk and hclk, asynchronous inputs
+
+# CLOCKS
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.010, 0.075]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.075]
+
+# PORTS
+
+# West streams abut the base coder and transform, and the ready returns share their budget.
+[[timing.port]]
+name = ["base_*", "enh_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# The stream muxer sits across the die.
+[[timing.port]]
+name = ["bs_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready*", "hresp*", "hrdata*", "irq"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3.0
+
+# GOALS
+
+[[goal]]
+figure = "bench_coefficients_per_cycle"
+min = 3.5
