@@ -60,7 +60,8 @@ module src_lane (
     size = count;
     for (int layer = 0; layer < 6; layer++) begin
       if (size > 2) begin
-        next = '{default: '0};
+        for (int row = 0; row < 16; row++)
+          next[row] = '0;
         kept = 0;
         for (int group = 0; group < 6; group++) begin
           if (3 * group + 2 < size) begin
@@ -138,7 +139,8 @@ module src_lane (
   assign rounding = scale_shift < 4'd6 ? (base_sign_3 ? 6'd31 : 6'd32) >> scale_shift : 6'd0;
 
   always_comb begin
-    scale_rows = '{default: '0};
+    for (int row = 0; row < 16; row++)
+      scale_rows[row] = '0;
     for (int i = 0; i < 7; i++)
       scale_rows[i] = scale[i] ? 31'(base_magnitude_3) << i : 31'b0;
     scale_rows[7] = 31'(rounding);

@@ -151,7 +151,8 @@ module src_seq
     if (!rst_n) begin
       fill_beat <= '0;
       fill_bank <= '0;
-      window_sids <= '{default: '0};
+      for (int bank = 0; bank < 3; bank++)
+        window_sids[bank] <= '0;
       window_count <= '0;
       stream_flags <= '0;
       base_errors <= '0;
@@ -293,7 +294,8 @@ module src_seq
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tag <= '{default: '0};
+      for (int stage = 1; stage <= 6; stage++)
+        tag[stage] <= '0;
     end else if (advance_q) begin
       tag[1] <= tag_issue;
       for (int s = 2; s <= 6; s++)
