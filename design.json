@@ -50,10 +50,23 @@
       "tb/src_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=maxres",
+      "+test=resets",
+      "+test=reset_length +seed=2",
+      "+test=reset_apply",
+      "+test=first_access",
+      "+test=shadow_hold",
+      "+test=apply_boundary",
+      "+test=framing",
+      "+test=registers"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/src_model.py",

@@ -4,7 +4,6 @@ module src_ahb_regs
 (
   input  logic                               hclk,
   input  logic                               hresetn,
-  input  logic                               scan_en,
   input  logic                               hsel,
   input  logic [11:0]                        haddr,
   input  logic [1:0]                         htrans,
@@ -86,21 +85,14 @@ module src_ahb_regs
   assign qp_write_value = {limit_qp(hwdata[21:16]), limit_qp(hwdata[13:8]), limit_qp(hwdata[5:0])};
 
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_shadow
-    logic                      gated_hclk;
     logic [PARAMETER_BITS-1:0] parameters;
 
-    // The gate also opens during hresetn so that the synchronous reset reaches the register.
-    src_clock_gate u_gate (
-      .clk       (hclk),
-      .enable    (write_qp[stream] || !hresetn),
-      .scan_en   (scan_en),
-      .gated_clk (gated_hclk)
-    );
-
-    always_ff @(posedge gated_hclk) begin
+    // Plain enables rather than a clock gate, because these registers sample hwdata and hresetn
+    // straight from the bus and a gated clock would race them in simulation.
+    always_ff @(posedge hclk) begin
       if (!hresetn) begin
         parameters <= QP_RESET;
-      end else begin
+      end else if (write_qp[stream]) begin
         parameters <= qp_write_value;
       end
     end

@@ -423,7 +423,6 @@ module src_top
   src_ahb_regs u_ahb (
     .hclk              (hclk),
     .hresetn           (hresetn),
-    .scan_en           (scan_en),
     .hsel              (hsel),
     .haddr             (haddr),
     .htrans            (htrans),

@@ -77,7 +77,6 @@ src_reset_sync u_reset_sync (
 src_ahb_regs u_ahb (
   .hclk              (hclk),
   .hresetn           (hresetn),
-  .scan_en           (scan_en),
   .hsel              (hsel),
   .haddr             (haddr),
   .htrans            (htrans),
