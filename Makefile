@@ -21,7 +21,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: platform synth floorplan place early check-floorplan clean-flow
+.PHONY: platform synth floorplan place early check-floorplan report-place clean-flow
 
 platform: $(PLATFORM_DIR)/config.mk
 
@@ -44,6 +44,10 @@ check-floorplan:
 	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/3_place.odb \
 	SCAN_CHAINS=$(ORFS_WORK)/reports/asap7/src_top/base/scan_chains.txt \
 	openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+report-place:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=report_place \
+	  REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc
 
 clean-flow:
 	rm -rf $(ORFS_WORK)

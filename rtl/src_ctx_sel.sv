@@ -26,7 +26,13 @@ module src_ctx_sel (
   // One flag row serves all three components because each component starts with a row
   // whose upper neighbors lie outside it.
   assign left = {nonzero[2:0], left_flag && !column_zero};
-  assign upper = row_zero ? 4'b0 : upper_flags[4*column +: 4];
+  always_comb begin
+    upper = 4'b0;
+    for (int word = 0; word < 8; word++) begin
+      if (!row_zero && column == 3'(word))
+        upper = upper_flags[4*word +: 4];
+    end
+  end
 
   for (genvar j = 0; j < 4; j++) begin : g_count
     assign neighbors[2*j +: 2] = 2'(left[j]) + 2'(upper[j]);
@@ -38,7 +44,10 @@ module src_ctx_sel (
       upper_flags <= '0;
       left_flag <= 1'b0;
     end else if (advance && group_valid) begin
-      upper_flags[4*column +: 4] <= nonzero;
+      for (int word = 0; word < 8; word++) begin
+        if (column == 3'(word))
+          upper_flags[4*word +: 4] <= nonzero;
+      end
       left_flag <= nonzero[3];
     end
   end
