@@ -21,7 +21,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: platform synth floorplan place early check-floorplan report-place clean-flow
+.PHONY: platform synth floorplan place early check-floorplan report-place check-vt model-test unit bench probes ci clean-flow
 
 platform: $(PLATFORM_DIR)/config.mk
 
@@ -48,6 +48,32 @@ check-floorplan:
 report-place:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=report_place \
 	  REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc
+
+check-vt:
+	NETLIST_ODB=$(RESULTS)/3_place.odb NETLIST_OUT=$(RESULTS)/3_place.v openroad -no_init -exit scripts/write_netlist.tcl
+	python3 scripts/check_vt.py $(RESULTS)/3_place.v
+
+# CHECKS WITHOUT LAYOUT
+model-test:
+	python3 -m unittest discover -s tests -p 'test_model*.py'
+	rm -rf build/cases_check
+	python3 model/gen_cases.py --output build/cases_check
+	diff -r -x README.rst tests/cases build/cases_check
+
+unit:
+	sh tests/unit/run_cfg.sh
+	sh tests/unit/run_unit.sh
+	bash tests/unit/run_front.sh
+
+bench:
+	signoff run signoff/src_top.toml --only lock,design,bench,mutants --out build/signoff_bench
+
+probes:
+	sh scripts/latency_probe.sh
+	sh scripts/reset_x.sh
+
+# CI
+ci: model-test bench probes unit place check-floorplan check-vt early
 
 clean-flow:
 	rm -rf $(ORFS_WORK)
