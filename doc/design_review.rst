@@ -63,13 +63,13 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - Shadow registers written during the wait for the copy were taken half.
      - high
      - An apply loads a hold set that stays frozen until the apply ends.
-     - ``shadow``
+     - ``shadow_hold``
    * - R9
      - Windows run back to back, so no cycle was free to switch parameters.
      - high
      - Each window latches its parameters with its first group and carries them with every
        group (see S2).
-     - ``window_apply``
+     - ``apply_boundary``
    * - R10
      - With ``scan_en`` at 1 by case analysis the flow saw shift paths behind clock gates as
        unclocked and gave them no hold repair.
@@ -96,7 +96,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - The two core sets are replaced by one active set and a per-window latch of the window's
        three parameters, taken with its first group. An apply written while one is pending is
        ignored.
-     - ``window_apply``, ``shadow``
+     - ``apply_boundary``, ``shadow_hold``
    * - S3
      - Groups 0 and 1 back to back with a stall on the edge after W1's read: the read-data
        register must keep W0 for E3, so W1 is lost.

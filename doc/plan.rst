@@ -414,3 +414,62 @@ fixed before any throughput was measured.
 The model reports, for this workload and for a column-heavy window, the average bins per
 coefficient, the busiest engine's bins per pass and the coefficients per cycle from a
 cycle-by-cycle model of the queues for ``ENGINES`` of 4, 5 and 6.
+
+Floorplan
+---------
+
+The outline follows from the first synthesis. It mapped 14,568 um2 of cells and macros, so 48%
+starting utilization needs a core of about 30,350 um2, which at 1.6:1 is 220 by 138 um. The
+flow sizes the core from the netlist after scan replacement and gives a 230.7 by 145.7 um die.
+Inputs enter on the west edge (``base_`` on the north half, ``enh_`` on the south half), the
+bitstream leaves on the east edge and the AHB port, clocks, resets and scan ports sit on the
+south edge, the AHB pins in the middle third.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (share of the core width)
+     - Content
+   * - west band
+     - 0 to 6%
+     - input skid registers
+   * - bank region
+     - 6 to 53%
+     - three bank columns, each three 128x64 macros in MY with their pins facing east
+   * - lane region
+     - 53 to 68%
+     - lanes, context select, coefficient router
+   * - engine region
+     - 68 to 87%
+     - engines, with the context macro in R0 against the north edge
+   * - packer
+     - 87 to 100%
+     - packer and output registers
+
+The bank columns stand 35 um apart. A macro is 16.7 um wide, which leaves an 18 um channel east of
+each column for its row, read-data, spill and write registers and the hold buffers that the macro
+pins need. The stacks are centred, so the fill bus runs east in the band above them and the
+enhancement bus and the pass 1 write-back in the band below.
+
+The port budgets leave 570 ps inside the block for the west inputs and 470 ps for the bitstream
+outputs, after 30 ps of uncertainty. Both ends are registered next to their pins (the skid
+registers and the packer's output register), so no port path crosses the die.
+
+Power grid
+----------
+
+M1 and M2 carry the follow-pin rails. M5 has straps of 0.12 um at a 5.4 um pitch, which cross
+every macro and reach its M4 supply pins. M6 has horizontal pairs of 0.288 um and M7 vertical
+pairs of 0.544 um, both at a 10.8 um pitch, so the grid takes 11 of 169 M6 tracks and 19 of 169
+M7 tracks in each pitch, under the 20% share of those layers. The chip feeds each rail on the M7
+straps every 30 um in x and y. The static drop limit is 3% of 0.70 V, 21 mV on each rail, with
+1.5 mW for each 128x64 macro and 4 mW for the 256x128 macro.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the south edge. The macros' clock pins hang on the register tree,
+so the bank read path and the write-back see the same latency as the registers around them. The
+aim is 300 ps of insertion delay and 30 ps of skew among the port registers at TT. ``hclk`` has
+its own tree for the AHB slave and the ``hclk`` side of the crossings.
