@@ -78,3 +78,11 @@ What was not run
 
 No clock tree, routing, parasitic extraction or sign-off timing. The figures rest on typical-only
 SRAM views with a 10% derate and are estimates.
+
+Rerun on the fixed RTL (place_2)
+--------------------------------
+
+The CI flow on commit 5dd0e82, whose RTL has the neighbor-row fix and the ungated shadow
+registers, synthesized 85,649 cells (13 clock gates instead of 29) and placed 86,328 kit cells
+with a 6.3% SLVT share. The worst setup slack at SS fell to +23.3 ps, on the same
+``enh_valid`` to ``u_seq.filled[1]`` path, and nothing fails.

@@ -28,3 +28,13 @@ parasitics are placement estimates. Areas are standard cells and macros.
      - not routed
      - 15,312 at 48%
      - ``place_1.rst``
+   * - place_2
+     - 5dd0e82
+     - global and detailed placement (CI flow, 6 threads)
+     - +23.3
+     - 0
+     - -15.3 (ideal clocks, before repair)
+     - not routed
+     - not routed
+     - 15,427 at 48%
+     - ``place_1.rst`` (same floorplan; the RTL fixes of 16b2bb1)
