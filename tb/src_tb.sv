@@ -467,7 +467,10 @@ module src_tb;
     rise_edges = 0;
   end
 
+  // In test_mode rst_n drives the core reset, so the core is quiet from the first edge after
+  // the fall until the first edge after the rise.
   function automatic bit core_quiet();
+    if (test_mode) return (!rst_n && fall_edges >= 1) || (rst_n && reset_was_long && rise_edges == 0);
     return (!rst_n && fall_edges >= 3) || (rst_n && reset_was_long && rise_edges <= 1);
   endfunction
 
@@ -622,6 +625,12 @@ module src_tb;
   task automatic write_shadow(input int set);
     @(negedge hclk);
     for (int s = 0; s < 16; s++) ahb_push(1'b1, REG_QP + 12'(4 * s), set == 0 ? params_a[s] : params_b[s]);
+    ahb_wait();
+  endtask
+
+  task automatic write_stream_shadow(input int stream);
+    @(negedge hclk);
+    for (int s = 0; s < 16; s++) ahb_push(1'b1, REG_QP + 12'(4 * s), s == stream ? params_b[s] : params_a[s]);
     ahb_wait();
   endtask
 
@@ -869,6 +878,30 @@ module src_tb;
     expect_all_qp(QP_RESET, "QP after the AHB reset");
     stream_wait(pass_count, "case across the AHB reset");
     apply_set(0, "apply after the AHB reset");
+
+    // Core reset in test mode, where the synchronizer is bypassed
+    fresh_core(0, "before the test mode reset");
+    test_mode = 1'b1;
+    set_traffic(1, 0, 1, 0, 3, 1);
+    stream_start(1'b1, 1'b0, window_count);
+    wait_traffic(2, word_count[0] / 3);
+    #(0.3 * clk_period);
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(0.1 * clk_period);
+    if (base_ready || enh_ready || bs_valid)
+      fail($sformatf("test mode: base_ready %b enh_ready %b bs_valid %b after the first clk edge of rst_n low", base_ready,
+                     enh_ready, bs_valid));
+    stream_stop();
+    repeat (16) @(posedge clk);
+    check_counts("test mode reset");
+    #(0.37 * clk_period);
+    rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+    apply_set(0, "parameters after the test mode reset");
+    set_traffic(2, 1, 1, 0, 3, 1);
+    run_case(1'b1, 1'b0, "case after the test mode reset");
+    test_mode = 1'b0;
   endtask
 
   // MINIMUM RESET LENGTHS FROM A RANDOM STATE
@@ -1038,6 +1071,7 @@ module src_tb;
   task automatic test_first_access();
     logic [31:0] data;
     int release_cycle;
+    int mixed_stream;
     watchdog_cycles = 150000;
     load_case("apply", 1'b1);
     rst_n = 1'b0;
@@ -1080,9 +1114,12 @@ module src_tb;
 
     // Beats offered during the core reset, and from the first or second edge after its release.
     // Set B is applied while the core is in reset, and the apply must complete once it leaves.
+    // The last variant gives set B to the stream of window 0 alone.
+    mixed_stream = int'(pass_header[0][59:56]);
     for (int i = 0; i < 3; i++) begin
       set_traffic(1, 0, 1, 0, 1, 0);
-      write_shadow(1);
+      if (i < 2) write_shadow(1);
+      else write_stream_shadow(mixed_stream);
       @(posedge clk);
       #(0.58 * clk_period);
       rst_n = 1'b0;
@@ -1096,12 +1133,21 @@ module src_tb;
       release_cycle = cycle;
       if (i > 0) begin
         repeat (i) @(posedge clk);
-        stream_start(1'b0, 1'b1, window_count);
+        stream_start(i == 2, 1'b1, window_count);
       end
       while (base_taken == 0) @(posedge clk);
       $display("first base beat taken %0d clk edges after rst_n rose", base_first_cycle - release_cycle + 1);
       wait_apply_idle("apply written during the core reset");
       stream_wait(pass_count, $sformatf("case offered at release variant %0d", i));
+    end
+
+    // Each window must follow the set of its own stream.
+    for (int w = 0; w < window_count && !data_failed; w++) begin
+      int set;
+      set = int'(pass_header[2 * w][59:56]) == mixed_stream ? 1 : 0;
+      if (!window_result[w][set])
+        fail($sformatf("window %0d of stream %0d did not use set %s of its stream", w, pass_header[2 * w][59:56],
+                       set_label(set)));
     end
   endtask
 
