@@ -1,4 +1,5 @@
 import argparse
+import bisect
 import math
 import os
 import random
@@ -241,7 +242,58 @@ def carry_case(engines):
     return Case('carry', windows, [register(32, CARRY_QP, CARRY_QP)] * 16)
 
 
-CASES = (workload_case, maxres_case, short_case, init_case, apply_case, framing_case, colheavy_case, carry_case)
+# LOW QP SEARCH
+# Each pass QP pair is chosen so that every reconstruction lands within ROUNDING_MARGIN below a
+# rounding step of its prediction. An error of that size in a prediction product then moves the
+# prediction. A qe of 4 never qualifies, since Q is 2^14 there.
+LOWQP_STREAMS = ((0, 8, 1, 5), (1, 10, 3, 2), (2, 9, 0, 1))
+LOWQP_BASE_LIMIT = 8000
+ROUNDING_MARGIN = 256
+
+
+def below_step(reconstruction, qp):
+    shift = 14 + qp // 6
+    product = abs(reconstruction) * model.QUANT_SCALE[qp % 6] + (1 << (shift - 1))
+    return product % (1 << shift) >= (1 << shift) - ROUNDING_MARGIN
+
+
+def level_coefficient(level, qp):
+    guess = int(round(level * (1 << (14 + qp // 6)) / model.QUANT_SCALE[qp % 6]))
+    for value in range(guess - 3, guess + 4):
+        if model.quantize(value, qp) == level:
+            return value
+    return None
+
+
+def lowqp_window(rng, sid, qp_base, qp_first, qp_second):
+    bases = [level for level in range(-LOWQP_BASE_LIMIT, LOWQP_BASE_LIMIT + 1)
+             if below_step(model.reconstruct(level, qp_base), qp_first)]
+    targets = [level for level in range(-32767, 32768)
+               if below_step(model.reconstruct(level, qp_first), qp_second)
+               and level_coefficient(level, qp_first) is not None]
+    base = [rng.choice(bases) for _ in range(model.WINDOW_LEVELS)]
+    first = []
+    second = []
+    for level in base:
+        prediction = model.quantize(model.reconstruct(level, qp_base), qp_first)
+        place = bisect.bisect_left(targets, prediction + rng.randint(-16, 16))
+        target = targets[min(place, len(targets) - 1)]
+        first.append(level_coefficient(target, qp_first))
+        second.append(model.clip16(model.reconstruct(target, qp_first) + rng.randint(-8, 8)))
+    return model.Window(sid, 0, base, first, second)
+
+
+def lowqp_case():
+    rng = random.Random(9)
+    windows = [lowqp_window(rng, *stream) for stream in LOWQP_STREAMS]
+    registers = [model.RESET_REGISTER] * 16
+    for sid, qp_base, qp_first, qp_second in LOWQP_STREAMS:
+        registers[sid] = register(qp_base, qp_first, qp_second)
+    return Case('lowqp', windows, registers)
+
+
+CASES = (workload_case, maxres_case, short_case, init_case, apply_case, framing_case, colheavy_case, carry_case,
+         lowqp_case)
 
 
 def build(case, engines):
@@ -357,10 +409,18 @@ Cases
      - 2 (0, 1)
      - pass 1 residuals chosen so that every engine sends long runs of ones, ended alternately
        by a carry through units of 56 ones and without one; pass 2 residuals are all zero
+   * - ``lowqp``
+     - 3 (0, 1, 2)
+     - enhancement QPs 0 to 5 with every prediction product within 256 below a rounding step
+       of the prediction, in both passes and every column
 
 In ``framing`` the second window raises ``base_last`` on beat 382 and not on beat 383, and
 ``enh_last`` is missing on beat 383 of its pass 1. Counting one error per mismatching beat, the
 base framing error counter ends at 2 and the enhancement counter at 1.
+
+Streams 0, 1 and 2 of ``lowqp`` have ``qp_base``, ``qp_l1`` and ``qp_l2`` of 8, 1, 5, of 10, 3, 2
+and of 9, 0, 1, and the other streams keep the reset value. Adding 256 to any prediction product
+of this case changes the prediction.
 
 The residuals of ``carry`` are steered for the ``ENGINES`` the cases were written for. With
 another value the case is still valid but no longer forces the carries.

@@ -825,6 +825,11 @@ module src_tb;
     load_case("colheavy", 1'b0);
     fresh_core(0, "colheavy");
     run_case(1'b1, 1'b0, "colheavy");
+
+    // Prediction products just below a rounding step
+    load_case("lowqp", 1'b0);
+    fresh_core(0, "lowqp");
+    run_case(1'b1, 1'b0, "lowqp");
   endtask
 
   // RESETS IN MID-TRAFFIC
