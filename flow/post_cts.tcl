@@ -1,3 +1,34 @@
+# MACRO CLOCK PINS
+# Each SRAM clock pin taken off in pre_cts.tcl joins the register leaf buffer nearest to it. The
+# builder names the register tree after the root net with _regs appended, and the clock gates
+# stay on a tree under the root net's own name, so the leaves are chosen by that suffix.
+global macro_clock_pins
+set block [ord::get_db_block]
+foreach entry $macro_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set pin [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best_distance -1
+  foreach buffer [get_cells -quiet clkbuf_leaf_*_${net_name}_regs] {
+    set leaf [$block findInst [get_full_name $buffer]]
+    set box [$leaf getBBox]
+    set buffer_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set buffer_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set distance [expr { abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y) }]
+    if { $best_distance < 0 || $distance < $best_distance } {
+      set best_distance $distance
+      set best_net [[$leaf getFirstOutput] getNet]
+    }
+  }
+  if { $best_distance < 0 } {
+    error "No register leaf of $net_name for $inst_name/$pin_name"
+  }
+  $pin connect $best_net
+  puts "Macro clock pin $inst_name/$pin_name on [$best_net getName],\
+    [format %.1f [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]] um from its driver"
+}
+
+# TIMING REPAIR
 # Port budgets count from the mean register arrival, which exists only once the tree is built.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)

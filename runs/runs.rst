@@ -38,3 +38,13 @@ parasitics are placement estimates. Areas are standard cells and macros.
      - not routed
      - 15,427 at 48%
      - ``place_1.rst`` (same floorplan; the RTL fixes of 16b2bb1)
+   * - route_1
+     - c00c9fa (RTL), flow of this record
+     - detailed routing, no fill or GDS
+     - +3.8 (extracted)
+     - 0
+     - +9.1 at FF
+     - 0
+     - 0 (router)
+     - +4.8% hold buffers over place_1
+     - ``route_1.rst``
