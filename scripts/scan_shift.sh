@@ -1,0 +1,47 @@
+#!/bin/sh
+set -e
+out=build/scan
+results=build/orfs/results/asap7/src_top/base
+design=${1:-$results/3_place.odb}
+chains=${2:-build/orfs/reports/asap7/src_top/base/scan_chains.txt}
+mkdir -p $out/lib
+
+# CELL MODELS
+lib_dir=build/platform/asap7/lib/NLDM
+[ -d $lib_dir ] || lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+reads=""
+for group in SEQ INVBUF AO OA SIMPLE; do
+  for vt in LVT SLVT RVT; do
+    source=$(ls $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib* | head -n 1)
+    lib=$out/lib/$(basename $source .gz)
+    case $source in
+      *.gz) gzip -dc $source > $lib ;;
+      *) cp $source $lib ;;
+    esac
+    reads="$reads read_liberty -ignore_miss_func $lib;"
+  done
+done
+yosys -q -l $out/yosys.log -p "$reads write_verilog -noattr $out/cells.v"
+
+# NETLIST
+case $design in
+  *.odb)
+    NETLIST_ODB=$design NETLIST_OUT=$out/netlist.v openroad -no_init -exit scripts/write_netlist.tcl > $out/openroad.log
+    netlist=$out/netlist.v
+    ;;
+  *)
+    netlist=$design
+    ;;
+esac
+
+# Taps, fillers and decaps have neither pins nor a Liberty model, so their instances are dropped.
+sed -E '/^ *[A-Za-z0-9_]+ +[^ ]+ +\(\);$/d' $netlist > $out/src_top.v
+
+# SIMULATION
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb \
+  -Mdir $out/obj -j 8 -CFLAGS -O1 --output-split 20000 \
+  $out/cells.v tests/scan/icg_model.sv sim/fakeram7_128x64.sv sim/fakeram_256x128.sv \
+  $out/src_top.v tests/scan/scan_shift_tb.sv > $out/verilator.log 2>&1 || { tail -n 30 $out/verilator.log; exit 1; }
+
+$out/obj/Vscan_shift_tb +chains=$chains | tee $out/sim.log
+grep -q "^SCAN PASS" $out/sim.log
