@@ -20,6 +20,10 @@
 #   IR_CONFIG       feed points       (signoff/src_top.toml)
 #   IR_OUT_DIR      directory for the source and voltage files (a new directory under /tmp)
 #   IR_THREADS      thread count, at most 4 (4)
+#   IR_MACRO_POWER  "spec" (default): the macros draw the specification's power; "listed": they
+#                   draw the power that the power file lists for them (their Liberty power on
+#                   the workload), for comparison with the sign-off analysis.
+#   IR_SETRC        the kit's resistances (build/platform/asap7/setRC.tcl)
 #   IR_MACRO_SCALE  test knob: factor on the two macro powers of the specification (1).
 #                   A value of 10 must make the check fail; it exists only to show that the
 #                   check reacts to the macro power.
@@ -31,9 +35,13 @@
 #
 # Liberty is not loaded. The power grid analysis (PSM) adds the Liberty power of every
 # instance that has a Liberty cell to the power set with set_pdnsim_inst_power, so with
-# Liberty loaded the instances would draw more than the power given here. The layer and via
-# resistances come from the database (ohm per square and ohm per cut), and the supply voltage
+# Liberty loaded the instances would draw more than the power given here. The supply voltage
 # is set with set_pdnsim_net_voltage, so the analysis needs no Liberty.
+#
+# Layer and via resistances are the kit's: the platform's setRC.tcl gives each routing layer
+# in kohm per um of a minimum-width wire and each via layer in kohm per cut. Each layer's
+# resistance is set in the database as ohm per square (the per-um value times the layer's
+# minimum width) and each via's as ohm per cut, which replaces what the technology LEF gives.
 
 set supply_v 0.70
 set limit_pct 3.0
@@ -197,6 +205,39 @@ proc worst_pin {path net_voltage} {
   return $worst
 }
 
+# Sets the routing and via layers' resistances of the database from the kit's setRC.tcl.
+proc set_kit_resistances {path} {
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set channel [open $path r]
+  set count 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kohm_per_um]} {
+      set layer [$tech findLayer $name]
+      if {$layer eq "NULL"} {
+        continue
+      }
+      set ohm_per_square [expr {$kohm_per_um * 1000.0 * [$layer getWidth] / double($dbu)}]
+      $layer setResistance $ohm_per_square
+      puts [format "IR_INFO resistance %s %.4f ohm/sq" $name $ohm_per_square]
+      incr count
+    } elseif {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kohm]} {
+      set layer [$tech findLayer $name]
+      if {$layer eq "NULL"} {
+        continue
+      }
+      $layer setResistance [expr {$kohm * 1000.0}]
+      puts [format "IR_INFO resistance %s %.2f ohm/cut" $name [expr {$kohm * 1000.0}]]
+      incr count
+    }
+  }
+  close $channel
+  # Seven routing layers and six via layers up to M7.
+  if {$count < 13} {
+    fail "$path gave resistances for $count layers, expected 13 (M1 to M7, V1 to V6)"
+  }
+}
+
 proc run_check {} {
   set odb_file [root_path [env_or IR_ODB build/orfs/results/asap7/src_top/base/6_final.odb]]
   set power_file [root_path [env_or IR_POWER_FILE build/signoff/src_top/power/instances.tsv]]
@@ -204,8 +245,13 @@ proc run_check {} {
   set out_dir [env_or IR_OUT_DIR [file join /tmp "ir_spec_power.[pid]"]]
   set threads [env_or IR_THREADS 4]
   set macro_scale [env_or IR_MACRO_SCALE 1]
+  set macro_power [env_or IR_MACRO_POWER spec]
+  set setrc_file [root_path [env_or IR_SETRC build/platform/asap7/setRC.tcl]]
+  if {$macro_power ni {spec listed}} {
+    fail "IR_MACRO_POWER must be spec or listed, not \"$macro_power\""
+  }
 
-  foreach file [list $odb_file $power_file $config_file] {
+  foreach file [list $odb_file $power_file $config_file $setrc_file] {
     if {![file isfile $file]} {
       fail "missing file $file"
     }
@@ -225,6 +271,7 @@ proc run_check {} {
   read_db $odb_file
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set_kit_resistances $setrc_file
 
   # The power of each instance of the database: the specification for the macros, the power
   # file for all others. An instance that the power file does not list has no known power.
@@ -243,7 +290,14 @@ proc run_check {} {
     set name [string map {\\ {}} $db_name]
     set master [[$inst getMaster] getName]
     if {[dict exists $::macro_power_w $master]} {
-      set power [expr {[dict get $::macro_power_w $master] * $macro_scale}]
+      if {$macro_power eq "listed"} {
+        if {![dict exists $listed_power $name]} {
+          fail "macro $name has no power in $power_file"
+        }
+        set power [dict get $listed_power $name]
+      } else {
+        set power [expr {[dict get $::macro_power_w $master] * $macro_scale}]
+      }
       dict incr macro_count $master
       set macro_w [expr {$macro_w + $power}]
     } elseif {[dict exists $listed_power $name]} {
@@ -257,7 +311,7 @@ proc run_check {} {
     set total_w [expr {$total_w + $power}]
   }
   dict for {master count} $macro_count {
-    puts "IR_INFO macro $master: $count instances at [dict get $::macro_power_w $master] W x $macro_scale each"
+    puts "IR_INFO macro $master: $count instances ($macro_power power)"
     if {$count == 0} {
       fail "no instance of macro $master in the database"
     }

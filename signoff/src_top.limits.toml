@@ -9,8 +9,11 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M7"
 
+# The analysis adds these to each macro's Liberty power, which the workload puts at 2.82 mW.
+# That alone exceeds the specification's 1.5 mW for the 128x64, so nothing is added there,
+# and the 256x128 is brought up to its 4 mW.
 [power]
-macro_mw = { fakeram7_128x64 = 1.5, fakeram_256x128 = 4.0 }
+macro_mw = { fakeram7_128x64 = 0.0, fakeram_256x128 = 1.2 }
 
 [timing]
 max_delay_ns = 1.0                  # crossings between clk and hclk, asynchronous inputs
@@ -63,6 +66,13 @@ modes = ["func"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+# Scan ports have no function in func and keep the shift share of their chain's clock.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
@@ -79,3 +89,16 @@ load_ff = 3.0
 [[goal]]
 figure = "bench_coefficients_per_cycle"
 min = 3.5
+
+# Outline at RTL freeze: 48% starting utilization (47.5 to 48.5%) of the frozen netlist's
+# 15,506 um2 of cells and macros, in a 1.6:1 die with 2 um core margins.
+[[goal]]
+figure = "die_area_um2"
+min = 33450
+max = 34150
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61
