@@ -460,11 +460,31 @@ Power grid
 ----------
 
 M1 and M2 carry the follow-pin rails. M5 has straps of 0.12 um at a 5.4 um pitch, which cross
-every macro and reach its M4 supply pins. M6 has horizontal pairs of 0.288 um and M7 vertical
-pairs of 0.544 um, both at a 10.8 um pitch, so the grid takes 11 of 169 M6 tracks and 19 of 169
-M7 tracks in each pitch, under the 20% share of those layers. The chip feeds each rail on the M7
-straps every 30 um in x and y. The static drop limit is 3% of 0.70 V, 21 mV on each rail, with
-1.5 mW for each 128x64 macro and 4 mW for the 256x128 macro.
+every macro and reach its M4 supply pins. M6 has horizontal pairs and M7 vertical pairs of
+0.544 um straps, the widest that the kit allows on those layers. The M6 pairs stand at a 10.8 um
+pitch and take 18.5 of 169 tracks (11% of M6), and the M7 pairs at a 6.4 um pitch take 18.5 of
+100 tracks (18.5% of M7), both under the 20% share that the grid may take. The signals need
+little of M7: global routing of run full_2 used 0.7% of M7 and 10.6% of M6. The chip feeds each
+rail on the M7 straps every 30 um in x and y. The static drop limit is 3% of 0.70 V, 21 mV on
+each rail, with 1.5 mW for each 128x64 macro and 4 mW for the 256x128 macro.
+
+In run full_2 the grid had 0.288 um M6 pairs and 0.544 um M7 pairs, both at 10.8 um. Its drop
+built up over the bank region, where nine macros draw most of the current, in the M6 and M7
+mesh between the feed points: the macros' supply pins and the cells beside them sank alike, to
+22.5 mV with each macro's own Liberty power. The present mesh has 1.9 times the M6 metal and
+1.7 times the M7 metal.
+
+Seven-layer technology
+----------------------
+
+``scripts/make_platform.py`` builds the platform under ``build/`` from the installed ASAP7
+platform. It removes M8, M9, V7, V8 and V9, and every via and via rule that uses them, from the
+technology LEF, the routing layer set, the extraction rules and the KLayout layer map. It also
+removes the Pad layer, which lies above M9 and reaches the stack only through V9. With V9 gone,
+Pad would follow M7 with no cut layer between them and connect to nothing. Kept in a trial
+platform, it was read and routed (nothing was drawn on it), but the flow's extraction, whose
+rules end at M7, stopped with a segmentation fault (``runs/closure_1.rst``). Everything else is
+as the kit gives it, so the kit's decks still apply.
 
 Clock tree
 ----------

@@ -42,20 +42,25 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(RVT_SEQ_FAST)
 
 # SYNTHESIS
 export ADDER_MAP_FILE :=
+# The flow passes SYNTH_ARGS to Yosys's synth from its fine step on, whose generic ABC pass it
+# skips; the flow then maps with its own ABC script. Without it the frozen RTL gave 85,998 cells
+# in place of 85,649 (runs/closure_1.rst).
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
 
 # FLOORPLAN
-export CORE_UTILIZATION = 48
-export CORE_ASPECT_RATIO = 0.625
+# flow/outline.tcl sets DIE_AREA and CORE_AREA from the scan-swapped netlist: 48% starting
+# utilization in a die 1.6 times as wide as it is tall, with 2 um core margins.
+export OUTLINE_UTILIZATION = 48
+export OUTLINE_DIE_RATIO = 1.6
 export CORE_MARGIN = 2
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1.08 0.54
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-# Flops become scan flops before the core is sized, so that 48% holds with the scan area.
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+# Flops become scan flops, then the outline is computed (flow/pre_floorplan.tcl).
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pre_floorplan.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
@@ -69,13 +74,25 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
 # TIMING REPAIR
-export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
+# Margins over the flow's own estimate, measured in run full_2 by timing each endpoint with the
+# global-route estimate of the flow and with sign-off's extracted parasitics
+# (scripts/endpoint_slack.tcl, runs/closure_1.rst):
+# - setup: the estimate was up to 24.7 ps more optimistic than sign-off on endpoints within 50 ps
+#   (engine loop paths through a net of 70 loads), so the repairs keep 25 ps;
+# - hold: on endpoints within 30 ps of the estimate, it was at most 11.4 ps more optimistic
+#   (99.9% within 8.8 ps), so the repairs keep 12 ps in place of the 20 ps of run full_2, whose
+#   margin buffered shift paths within one clock leaf.
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# The routed database's last setup misses are repaired by VT swap alone (flow/eco.tcl), keeping
+# this margin (ps) over the flow's extracted slack, which read 8.9 ps below sign-off's on the
+# worst path of run full_2.
+export ECO_SETUP_MARGIN = 5
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 # The RVT clock gates sit in RVT implant, so the RVT fillers join the platform's list.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
   DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L \

@@ -1,9 +1,12 @@
 # ECO ON THE ROUTED DATABASE
-# Setup and hold repair with the parasitics extracted from the routed layout, then an
-# incremental global route and a detailed route. The wires of every net whose pins changed or
-# whose cells moved are removed first, so that the router draws them again.
+# Setup repair by threshold-voltage swap alone: a cell on a failing path moves from its LVT to
+# its SLVT twin, which has the same footprint, pins and pin shapes. No cell moves, no cell or
+# net is added, and every wire stays as routed, so the stage needs no new route. The timer reads
+# the parasitics that the flow extracts from the routed layout (RCX_RULES).
 # Reads 5_3_fillcell.odb, the routed database before this stage, so that the stage can run
 # again; writes 5_route.odb and 5_route.sdc, which the final step reads.
+# The stage fails when a cell moved or changed its footprint, when the netlist changed, or when
+# hold at the fast corner is below zero afterwards.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -12,96 +15,67 @@ set block [ord::get_db_block]
 # PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
-report_worst_slack -max
-report_worst_slack -min
+puts "ECO before: setup [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+  hold [format %.2f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
 
 # STATE BEFORE
 proc cell_state {block} {
   set state [dict create]
   foreach inst [$block getInsts] {
-    dict set state [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    set master [$inst getMaster]
+    dict set state [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] \
+      [$master getWidth] [$master getHeight] [regsub {_ASAP7_75t_S?L$} [$master getName] {}]]
   }
   return $state
 }
-
-proc net_state {block} {
-  set state [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    dict set state [$net getName] [lsort $pins]
-  }
-  return $state
+proc net_count {block} {
+  return [llength [$block getNets]]
 }
-
-remove_fillers
 set cells_before [cell_state $block]
-set nets_before [net_state $block]
+set nets_before [net_count $block]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 
 # REPAIR
-# The layers and their adjustments of the global route step.
+# ECO_SETUP_MARGIN (ps) is kept over the flow's extracted setup slack. A master swap notifies
+# the global router, which must hold the routing of the database first (without it, the swap
+# stops OpenROAD with a segmentation fault); the guides are not routed again, and no wire is.
 source $::env(FLOW_DIR)/route_layers.tcl
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
-check_placement -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -verbose
 
-# WIRES OF CHANGED NETS
+# CHECKS
 set cells_after [cell_state $block]
-set nets_after [net_state $block]
-set changed_cells {}
+if {[dict size $cells_after] != [dict size $cells_before] || [net_count $block] != $nets_before} {
+  utl::error FLW 152 "ECO: the netlist changed ([dict size $cells_before] to [dict size $cells_after] cells)"
+}
+set swapped {}
 dict for {name state} $cells_after {
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
-    lappend changed_cells $name
+    utl::error FLW 153 "ECO: $name moved or changed its footprint"
+  }
+  set master [[[$block findInst $name] getMaster] getName]
+  if {[dict get $masters_before $name] ne $master} {
+    lappend swapped "$name [dict get $masters_before $name] $master"
   }
 }
-set touched [dict create]
-foreach name $changed_cells {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] 1
-    }
-  }
+set setup_ps [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_ps [expr {[sta::worst_slack_cmd min] * 1e12}]
+utl::info FLW 154 "ECO: [llength $swapped] cells swapped to their SLVT twin; setup [format %.2f $setup_ps] ps,\
+  hold [format %.2f $hold_ps] ps"
+foreach line $swapped {
+  puts "ECO swap: $line"
 }
-dict for {name pins} $nets_after {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    dict set touched $name 1
-  }
+if {$hold_ps < 0} {
+  utl::error FLW 155 "ECO: hold is [format %.2f $hold_ps] ps after the swaps"
 }
-set destroyed 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-utl::info FLW 151 "ECO: [llength $changed_cells] cells added, resized or moved; wires of $destroyed nets removed"
-global_route -end_incremental
-
-# ROUTING
-set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
-check_antennas
-
-# FILL AND SUPPLY
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 4
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

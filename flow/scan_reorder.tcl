@@ -153,8 +153,10 @@ dict for {chain flops} $chains {
   }
   reconnect $tail_load $previous
 
-  # Buffers that fed an old SI and now drive nothing are listed and left in place: removed in
-  # this session, they left the timer a pin that stopped repair_design (ORD-2018).
+  # Buffers that fed an old SI and now drive nothing are listed here and removed at the start
+  # of the global route step (flow/remove_unloaded.tcl): deleted in this session, after the
+  # tree, they stopped the repair that follows (ORD-2018 in run full_1, a segmentation fault in
+  # repair_design in run closure_1).
   foreach net $freed {
     if {[net_load_count $net] > 0} {
       continue
@@ -166,6 +168,9 @@ dict for {chain flops} $chains {
   }
 }
 
+set file [open $::env(REPORTS_DIR)/scan_unloaded.txt w]
+puts $file [join $::scan_reorder_unloaded "\n"]
+close $file
 set file [open $::env(REPORTS_DIR)/scan_chains_cts.txt w]
 puts $file [join $report "\n"]
 close $file

@@ -37,8 +37,10 @@ below 3.5 coefficients per cycle. The queue model gives:
 Four engines would come nearest 50,000 instances but miss 3.5, so we took 5, the smallest that
 reaches it. The bench measures 3.765 on the RTL. The block is then about 85,000 instances, well
 over the planned 50,000. Most of it is the five engines (about 9,600 cells each) and the four
-lanes (about 5,200 generic cells each). Synthesis runs with ``-noabc``, which trades cells for
-speed, so the count is an upper figure.
+lanes (about 5,200 generic cells each). Synthesis runs with ``-noabc``, which skips the generic ABC
+pass of Yosys's ``synth`` before the flow maps the netlist with its own ABC script. A later
+synthesis of the frozen RTL without it gave 85,998 cells (14,666 um2) against 85,649, so the
+option saves cells here (``runs/closure_1.rst``).
 
 Floorplan
 ---------

@@ -28,13 +28,17 @@ foreach inst [$block getInsts] {
   set used [expr {$used + [micron [$master getWidth]] * [micron [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
-puts [format "utilization at floorplan: %.1f%%" $utilization]
-if {abs($utilization - 48.0) > 2.0} {
-  fail [format "utilization %.1f%% is outside 48%% +-2" $utilization]
+puts [format "utilization at floorplan: %.2f%%" $utilization]
+if {abs($utilization - 48.0) > 0.5} {
+  fail [format "utilization %.2f%% is outside 48%% +-0.5" $utilization]
 }
-set aspect [expr {double([$core dx]) / [$core dy]}]
-if {abs($aspect - 1.6) > 0.05} {
-  fail [format "core aspect %.2f is not 1.6:1 with the long side east-west" $aspect]
+# The outline is the die: 1.6:1 (1.59 to 1.61), width over height, with the long side east-west.
+set die [$block getDieArea]
+set die_ratio [expr {double([$die dx]) / [$die dy]}]
+set die_area [expr {[micron [$die dx]] * [micron [$die dy]]}]
+puts [format "die: %.3f x %.3f um, %.1f um2, ratio %.4f" [micron [$die dx]] [micron [$die dy]] $die_area $die_ratio]
+if {$die_ratio < 1.59 || $die_ratio > 1.61} {
+  fail [format "die ratio %.4f is outside 1.59 to 1.61" $die_ratio]
 }
 odb::dbDatabase_destroy $floorplan_db
 

@@ -7,6 +7,9 @@ import re
 import shutil
 import sys
 
+# Pad lies above M9 and joins the stack only through V9. With V9 removed it would follow M7 with
+# no cut layer between and connect to nothing; kept, the flow's extraction (rules up to M7)
+# stopped with a segmentation fault. It goes with M8 and M9.
 REMOVED_METALS = ["M8", "M9", "Pad"]
 REMOVED_CUTS = ["V7", "V8", "V9"]
 REMOVED_LAYERS = REMOVED_METALS + REMOVED_CUTS

@@ -28,6 +28,10 @@ step gds-layers make check-gds-layers
 step clock-tt make clock-tt
 step scan-shift make scan-shift-final
 step ir-spec make ir-spec
+step ir-listed make ir-listed
+step floorplan make check-floorplan
+step slvt-share make check-vt VT_STAGE=6_final
+step probes make probes
 
 echo "=== summary"
 cat $summary
