@@ -1,6 +1,9 @@
 PROJECT_ROOT := $(abspath .)
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+# make signoff runs every stage at this thread count, whatever NUM_CORES says, so that a run
+# repeats another one exactly.
+SIGNOFF_CORES = 8
 DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG ?= signoff/src_top.toml
 ORFS_WORK ?= $(PROJECT_ROOT)/build/orfs
@@ -39,7 +42,7 @@ floorplan: platform
 place: platform
 	$(ORFS) place
 
-.PHONY: cts global-route detail-route route eco final report-cts report-global-route report-route layout-picture
+.PHONY: cts global-route detail-route route eco final report-cts report-global-route report-route layout-picture layout-units
 
 # Later stages run without ORFS's dependency checks, which would synthesise again whenever
 # an RTL file is newer than the placed database.
@@ -55,9 +58,8 @@ detail-route: platform
 route: global-route
 	$(MAKE) detail-route
 
-# Setup and hold repair on the routed database with extracted parasitics, and a new route of
-# the changed nets (flow/eco.tcl): reads 5_3_fillcell.odb, writes 5_route.odb. Not part of
-# make signoff: in run full_2 its detailed route did not converge (runs/full_2.rst).
+# Setup repair on the routed database by VT swap alone, with extracted parasitics; no cell moves
+# and no wire changes (flow/eco.tcl): reads 5_3_fillcell.odb, writes 5_route.odb.
 eco: platform
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
@@ -100,9 +102,18 @@ layout-picture:
 	klayout -zz -r scripts/save_layout.py -rd def_file=$(ORFS_WORK)/$(LAYOUT_STAGE).def \
 	  -rd lef_files=$(subst $(eval) ,$(comma),$(LAYOUT_LEFS)) -rd png_file=$(LAYOUT_PICTURE) -rd width=800
 
+VT_STAGE ?= 3_place
+
+# The README's picture: macros, cells coloured by unit, pins on their sides, no routing.
+LAYOUT_UNITS_STAGE ?= 6_final
+layout-units:
+	PICTURE_ODB=$(RESULTS)/$(LAYOUT_UNITS_STAGE).odb PICTURE_DATA=build/layout_units.txt \
+	  openroad -no_init -exit scripts/unit_picture.tcl
+	python3 scripts/unit_picture.py build/layout_units.txt runs/layout.png
+
 check-vt:
-	NETLIST_ODB=$(RESULTS)/3_place.odb NETLIST_OUT=$(RESULTS)/3_place.v openroad -no_init -exit scripts/write_netlist.tcl
-	python3 scripts/check_vt.py $(RESULTS)/3_place.v
+	NETLIST_ODB=$(RESULTS)/$(VT_STAGE).odb NETLIST_OUT=build/$(VT_STAGE)_vt.v openroad -no_init -exit scripts/write_netlist.tcl
+	python3 scripts/check_vt.py build/$(VT_STAGE)_vt.v
 
 feed-points:
 	FEED_ODB=$(RESULTS)/3_place.odb openroad -no_init -exit scripts/feed_points.tcl | grep -E '^\[power|^sources'
@@ -118,7 +129,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 CHAINS_CTS = $(ORFS_WORK)/reports/asap7/src_top/base/scan_chains_cts.txt
 VIEW_DIR ?= build/views
 
-.PHONY: ir-spec scan-shift-bad check-gds-layers clock-tt scan-shift-final views signoff-checks signoff
+.PHONY: ir-spec ir-listed ir-spec-bad scan-shift-bad check-gds-layers clock-tt scan-shift-final views integration-tables signoff-checks signoff
 
 check-gds-layers:
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(RESULTS)/6_final.gds
@@ -142,37 +153,73 @@ scan-shift-bad:
 	grep -q "^order: .* FAIL" build/scan_bad.log
 
 # Static IR drop with the specification's macro power (1.5 and 4 mW in place of the macros' own),
-# on the instance power of the last full sign-off run (build/signoff/src_top/power/instances.tsv).
+# on the instance power of the last full sign-off run (build/signoff/src_top/power/instances.tsv),
+# with the kit's layer resistances. ir-listed gives the macros their own Liberty power instead,
+# as sign-off's analysis does; it is a figure for the record, not a check of the specification.
 ir-spec:
-	bash scripts/ir_spec_power.sh
+	IR_OUT_DIR=build/ir_spec bash scripts/ir_spec_power.sh
 
-# One OpenROAD session a corner, so that each timing model has its own corner's delays.
+ir-listed:
+	IR_OUT_DIR=build/ir_listed IR_MACRO_POWER=listed bash scripts/ir_spec_power.sh
+
+# The check on a copy of the final database without the 256x128 macro: it must fail.
+ir-spec-bad:
+	mkdir -p build/ir_bad
+	IN_ODB=$(RESULTS)/6_final.odb OUT_ODB=build/ir_bad/no_macro.odb openroad -no_init -exit scripts/remove_macro.tcl
+	if IR_ODB=build/ir_bad/no_macro.odb IR_OUT_DIR=build/ir_bad bash scripts/ir_spec_power.sh > build/ir_bad.log 2>&1; then \
+	  echo "ir-spec-bad: the check passed a database without its 256x128 macro"; exit 1; fi
+	grep -E "^IR_ERROR|^IR FAIL" build/ir_bad.log
+	grep -q "^IR_ERROR .*no instance of macro fakeram_256x128" build/ir_bad.log
+
+# One OpenROAD session a step and corner, so that each timing model has only its own corner's delays.
+VIEW_RUN ?= $(error name the run of the final database, e.g. VIEW_RUN=release_1)
+VIEW_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+VIEW_LOGS = $(VIEW_DIR)_logs
+VIEW_IR_LOGS ?= build/ir_spec/ir_spec_power.log build/ir_listed/ir_spec_power.log
+
 views:
-	rm -rf $(VIEW_DIR)
-	for corner in slow typ fast abstract; do \
-	  VIEW_CORNER=$$corner VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_DIR=$(VIEW_DIR) \
-	    PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(PROJECT_ROOT) \
-	    openroad -no_init -exit scripts/write_views.tcl > build/views_$$corner.log 2>&1 || \
-	    { tail -n 20 build/views_$$corner.log; exit 1; }; \
-	  grep "^write_views" build/views_$$corner.log; \
+	rm -rf $(VIEW_DIR) $(VIEW_LOGS)
+	mkdir -p $(VIEW_DIR) $(VIEW_LOGS)
+	for item in abstract parasitics constraints:typ:func constraints:typ:shift model:slow:func model:typ:func \
+	  model:fast:func model:slow:shift model:typ:shift model:fast:shift; do \
+	  set -- $$(echo $$item | tr : ' '); log=$(VIEW_LOGS)/$$(echo $$item | tr : _).log; \
+	  VIEW_STEP=$$1 VIEW_CORNER=$$2 VIEW_MODE=$$3 VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(VIEW_DIR)/src_top.spef \
+	    VIEW_DIR=$(VIEW_DIR) VIEW_RULES=$(VIEW_RULES) PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(PROJECT_ROOT) \
+	    openroad -no_init -threads 1 -exit scripts/write_views.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	  grep "^write_views" $$log; \
 	done
 	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/src_top.gds
-	cp $(RESULTS)/6_final.spef $(VIEW_DIR)/src_top.spef
-	cp constraints/src_top_func.sdc constraints/src_top_shift.sdc constraints/src_top_ports.sdc $(VIEW_DIR)/
 	cp $(CHAINS_CTS) $(VIEW_DIR)/src_top_scan_chains.txt
-	ls -l $(VIEW_DIR)
+	cp scripts/make_platform.py $(VIEW_DIR)/make_platform.py
+	python3 scripts/views_manifest.py $(VIEW_DIR) --run $(VIEW_RUN)
+
+# Clock insertion at SS, TT and FF, then the generated tables of the integration notes.
+integration-tables:
+	mkdir -p $(VIEW_LOGS)
+	for corner in slow typ fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(VIEW_DIR)/src_top.spef \
+	    CLOCK_SDC=$(VIEW_DIR)/src_top_func.sdc CLOCK_PORTS=constraints/src_top_ports.sdc \
+	    CLOCK_OUT=$(VIEW_LOGS)/clock_$$corner.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	    openroad -no_init -threads 2 -exit scripts/clock_latency.tcl > $(VIEW_LOGS)/clock_$$corner.log 2>&1 || \
+	    { tail -n 20 $(VIEW_LOGS)/clock_$$corner.log; exit 1; }; \
+	  grep "^CLOCK" $(VIEW_LOGS)/clock_$$corner.log; \
+	done
+	python3 scripts/views_tables.py --run $(VIEW_RUN) --views $(VIEW_DIR) \
+	  --clocks $(VIEW_LOGS)/clock_slow.txt $(VIEW_LOGS)/clock_typ.txt $(VIEW_LOGS)/clock_fast.txt \
+	  --config $(SIGNOFF_CONFIG) --ir $(VIEW_IR_LOGS) --out doc
 
 # The sign-off run and the project's own checks of the final layout, each run whatever the others gave.
 signoff-checks:
 	sh scripts/signoff_checks.sh
 
-# From a clean checkout: the flow to GDS, then every check.
+# From a clean checkout: the flow to GDS at SIGNOFF_CORES threads, then every check.
 signoff:
-	$(MAKE) place
-	$(MAKE) cts
-	$(MAKE) route
-	$(MAKE) final
-	$(MAKE) signoff-checks
+	$(MAKE) place NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) cts NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) route NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) eco NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) final NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) signoff-checks NUM_CORES=$(SIGNOFF_CORES)
 
 # CHECKS WITHOUT LAYOUT
 model-test:
@@ -195,7 +242,9 @@ probes:
 	sh scripts/reset_x.sh
 
 # CI
-ci: model-test bench probes unit place check-floorplan check-vt scan-shift early
+# The checks without layout run beside the flow through placement (scripts/ci.sh).
+ci:
+	sh scripts/ci.sh
 
 clean-flow:
 	rm -rf $(ORFS_WORK)

@@ -1,92 +1,181 @@
 Integration notes
 =================
 
-``src_top`` is one flat block with its own clock tree. These notes give what the chip needs to
-place, feed and time it. The ports and the register map are in the *Interface* document.
+``src_top`` is one flat hard block on ASAP7 with its own clock trees, ten SRAM macros and a
+power grid that ends on M7 straps. It uses M1 to M7 and leaves no track over it to the chip.
+The ports and the register map are in the *Interface* document. Every figure below comes from
+run full_2 and is regenerated from the release run, together with the tables that these notes
+include.
 
 Placement and pins
 ------------------
 
-The block's inputs sit on its west edge, next to the base-layer coder and the transform that
-drive them. The bitstream leaves on the east edge towards the stream muxer. The AHB port, both
-clocks, both resets and the scan ports are on the south edge. The block routes signals on M2 to
-M7 and keeps nothing above M7.
+The sides follow the data flow of the chip. Base levels and enhancement coefficients come from
+the base-layer coder and the transform on the west (``base_`` on the north half of the edge,
+``enh_`` on the south half), and the bitstream leaves east towards the stream muxer. The AHB
+port, both clocks, both resets and the scan ports are on the south edge, the AHB pins in the
+middle third. The west and east pins are on M4 and the south pins on M5. The table is read from
+the LEF abstract of the hand-off.
 
-Clocks and resets
------------------
+.. include:: integration_pins.rst
+
+Routing
+-------
+
+The block routes on M1 to M7. The abstract has an obstruction over the whole outline on every
+layer from M1 to M7, so the chip routes around the block and never over it. Pins are reached
+at the edge, on their own layer.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - Input
-     - Requirement
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Uncertainty (setup, hold)
    * - ``clk``
-     - 1.0 GHz in functional use, 100 MHz in scan shift
+     - 1.0 ns
+     - 10 ns
+     - 30 ps, 10 ps
    * - ``hclk``
-     - 400 MHz AHB clock, asynchronous to ``clk``; 100 MHz in scan shift
-   * - ``rst_n``
-     - asynchronous, low for at least 16 ``clk`` cycles and 4 ``hclk`` cycles with both clocks
-       running; synchronized inside on assertion and release
-   * - ``hresetn``
-     - synchronous to ``hclk``, low for at least 8 ``hclk`` cycles, timed as an AHB input
-   * - ``test_mode``, ``scan_en``
-     - 0 in functional use
+     - 2.5 ns
+     - 10 ns
+     - 75 ps, 10 ps
 
-Timing budgets
---------------
+``clk`` and ``hclk`` are asynchronous to each other, and every crossing is inside the block.
+The chip balances its own clocks against the block's insertion delay below. It is measured on
+the final layout with the hand-off SPEF and the ``func`` constraints, derates off, and with the
+clock pin driven by a ``BUFx2_ASAP7_75t_L`` as the port drivers assume (that buffer's delay is
+included). Macros are not counted as registers. The port registers are those that a data port
+reaches or that drive an output port directly.
 
-The block is timed with these budgets outside it, counted from the mean clock arrival at its
-port registers. Every input is taken as driven by ``BUFx2_ASAP7_75t_L`` and every output as
-loaded by 3 fF.
+.. include:: integration_clocks.rst
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears alone
+     - First cycle after release
+   * - ``rst_n`` (asynchronous, active low)
+     - 16 ``clk`` cycles and at least 4 ``hclk`` cycles, both clocks running
+     - the core: pipeline, queues, engines, packer, windows in flight, stream flags, active
+       parameter set (to the ``QP`` reset value) and status counters. Macro contents are kept
+       but no longer used. ``STATUS`` bit 2 is set. A pending apply completes once the core
+       leaves reset.
+     - the core reset is released on the second or third ``clk`` edge after ``rst_n`` rises,
+       and ``base_ready`` may rise at the first edge after that; ``enh_ready`` follows once a
+       window has been filled
+   * - ``hresetn`` (synchronous to ``hclk``, active low)
+     - 8 ``hclk`` cycles
+     - the AHB slave: shadow registers, ``CTRL``, ``STATUS`` and the request side of both
+       handshakes. The core and the hold set are untouched.
+     - a transfer is taken in the first ``hclk`` cycle after ``hresetn`` rises
+
+The core reset is asserted on the second or third ``clk`` edge after ``rst_n`` falls.
+``base_ready``, ``enh_ready`` and ``bs_valid`` are low from that edge on. A beat taken before it
+counts as transferred. With both resets, both handshakes end idle. In ``test_mode`` the
+synchronizer is bypassed and ``rst_n`` drives the core reset directly.
+
+Port budgets
+------------
+
+The budgets are counted from the mean arrival of the port's clock at the block's registers
+(in the integration constraints, a reference register chosen at TT). An input must be stable
+at the pin by the input delay after that arrival. An output is valid at the pin by the period
+less the output delay, and the chip's path from the pin to its own register must fit in the
+output delay. The minimum delays are 0 ps, so the chip's own hold paths must not be faster than
+the block's clock arrival.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input delay
-     - Output delay
+     - ``func`` in
+     - ``func`` out
+     - ``shift`` in and out
    * - ``base_*``, ``enh_*``
      - ``clk``
      - 400 ps
      - 400 ps
+     - 3.0 ns
    * - ``bs_*``
      - ``clk``
      - 500 ps
      - 500 ps
-   * - AHB ports and ``hresetn``
+     - 3.0 ns
+   * - ``scan_in[0:14]``, ``scan_out[0:14]``, ``scan_en``, ``test_mode``
+     - ``clk``
+     - 300 ps
+     - 300 ps
+     - 3.0 ns
+   * - AHB ports, ``hresetn``, ``irq``
      - ``hclk``
      - 1.0 ns
      - 1.0 ns
-   * - every port in ``shift``
-     - its clock
      - 3.0 ns
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``hclk``
+     - 750 ps
+     - 750 ps
      - 3.0 ns
+   * - ``rst_n``
+     - ``clk``
+     - 0 ps, and at most 1.0 ns of wire inside the block
+     -
+     - the same
 
-The constraints for each mode are ``constraints/src_top_func.sdc`` and
-``constraints/src_top_shift.sdc``, each read with ``constraints/src_top_ports.sdc``, which gives the
-ports' drivers and loads (a BUFx2 and 3 fF). The timing views are written without the last.
+Every input is assumed driven by ``BUFx2_ASAP7_75t_L`` and every output loaded by 3 fF. These
+drivers and loads are in the block's sign-off only. The timing views and the integration
+constraints leave them out, so the chip's own drivers and loads are not counted twice. The
+timing views include the block's derates (5% on cells and nets, 10% on the SRAM macros).
 
 Power
 -----
 
-The block's grid ends on vertical M7 straps at a 10.8 um pitch. The chip must feed each rail on
-those straps at least every 30 um in x and y, which is how the block's IR drop is analysed.
+The chip feeds each rail on the block's M7 straps at least every 30 um in x and y, at the
+points that the block's IR analysis uses. The block draws the current below from its feed
+points on the workload, and its worst static drop uses the share shown of the 21 mV limit (3%
+of 0.70 V). What is left is what the chip's own grid may add up to the feed points.
+
+.. include:: integration_power.rst
+
+The drop is computed from the instance power of the sign-off power analysis of run full_2, with
+the specification's macro power (1.5 mW for each 128x64 macro and 4 mW for the 256x128 macro)
+and, for the record, with the macros' own Liberty power. The sign-off power report of run full_2
+gives 70.7 mW (101 mA a rail at 0.70 V), because the tool adds its own macro power. The chip
+should size its supply for that figure until the macro power is settled.
 
 Test
 ----
 
-Scan is full scan in 16 chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are clocked by
-``clk`` and chain 15 by ``hclk``. The scan flip-flops have an inverting output, so a chain inverts
-data an odd or even number of times, as the chain report of the flow lists. The chain report
-of the hand-off (``src_top_scan_chains.txt``) gives, line by line, the chain, the position from
-``scan_in``, the number of inversions from ``scan_in`` to the flip-flop's output, and the
-flip-flop. The chains are ordered by clock leaf after the clock tree is built.
+Scan is full scan in 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are
+clocked by ``clk`` and chain 15 by ``hclk``. In ``shift`` both clocks run at 100 MHz and
+``scan_en`` and ``test_mode`` are 1. ``scan_en`` selects the scan input of every scan flip-flop
+and opens every clock gate. ``test_mode`` bypasses the reset synchronizer, so ``rst_n`` drives
+the core reset directly. Both must be 0 in functional use. ``scan_en`` and ``test_mode`` change
+only between shift and capture, and the tester spaces them by whole shift periods.
+
+The scan flip-flops have an inverting output, so data is inverted once at every flip-flop. The
+chain report of the hand-off gives, line by line, the chain, the position from ``scan_in``, the
+number of inversions up to that flip-flop's output, and the flip-flop. The chains were ordered
+by clock leaf after the clock tree was built.
+
+.. include:: integration_scan.rst
 
 Hand-off views
 --------------
 
-``make views`` writes them from the final database into ``build/views``:
+``make views`` writes every view from the final database, one OpenROAD session per step and
+corner, and a manifest (``MANIFEST.tsv``) with each file's size and SHA-256.
 
 .. list-table::
    :header-rows: 1
@@ -94,19 +183,47 @@ Hand-off views
    * - File
      - Content
    * - ``src_top.gds``
-     - layout, M1 to M7; the two SRAM cells are empty, since the kit gives the macros no layout
+     - layout, M1 to M7. The SRAM cells are empty, because the kit's macros are black boxes
+       with no layout, so the chip merges no SRAM layout either.
    * - ``src_top.lef``
-     - abstract of the block, pins and obstructions
-   * - ``src_top_slow.lib``, ``src_top_typ.lib``, ``src_top_fast.lib``
-     - timing models of ``func`` at SS, TT and FF, each written in a session with only that
-       corner's cell views, from the ``func`` constraints without the port drivers and loads
-   * - ``src_top.v``, ``src_top_pg.v``
-     - final netlist, without and with supply pins
+     - abstract: pins on their layers at the edge, M7 supply straps, obstructions over the whole
+       outline on M1 to M7
+   * - ``src_top.v``
+     - final netlist without taps, fillers and decaps, and without supply pins
+   * - ``src_top_physical_pg.v``
+     - final netlist with every placed cell, taps, fillers and decaps included, and supply pins
+   * - ``src_top_func_slow.lib``, ``src_top_func_typ.lib``, ``src_top_func_fast.lib``
+     - timing models of ``func`` at SS, TT and FF
+   * - ``src_top_shift_slow.lib``, ``src_top_shift_typ.lib``, ``src_top_shift_fast.lib``
+     - timing models of ``shift``, which the chip needs to time its scan connections, since
+       ``func`` holds ``scan_en`` at 0 and so has no arc from ``scan_in``
    * - ``src_top.spef``
-     - parasitics extracted from the final layout (one set of rules serves every corner)
-   * - ``src_top_func.sdc``, ``src_top_shift.sdc``, ``src_top_ports.sdc``
-     - constraints of each mode, and the port drivers and loads that both read
+     - parasitics of the final layout, for every corner
+   * - ``src_top_func.sdc``, ``src_top_shift.sdc``
+     - constraints of each mode without the port drivers and loads. They read without the
+       sign-off helper, because the reference register is written in.
    * - ``src_top_scan_chains.txt``
      - scan chain report
+   * - ``make_platform.py``
+     - technology script that makes the seven-layer platform
 
-The views are rebuilt by every run and are not kept in the repository.
+Each timing model is written in a session that holds only its own corner's cell views, because
+with several corners loaded the fast model takes the slow corner's clock-to-output. Sign-off
+extracts once, with the kit's extraction rules and the kit's via resistances, and times SS, TT
+and FF with that one SPEF. Its three files are the same extraction. The hand-off SPEF repeats
+it on the final database and equals sign-off's apart from the date line. The flow's own SPEF
+differs from both (reduced rules, no via resistance) and is not handed off.
+
+The chip builds the seven-layer platform from its own kit installation with
+``python3 make_platform.py --source <kit>/platforms/asap7 --output <folder>``. The script
+removes M8, M9, Pad and their cuts, vias and via rules, and stops if the kit differs from what
+it expects. The chip itself can keep M8 and M9 above the block for its own grid and routing.
+
+Estimates
+---------
+
+* The SRAM timing is the kit's single typical view, used at every corner with a 10% derate.
+* The SRAMs are black boxes in the GDS. Their layout, and the DRC and LVS inside them, come
+  from the memory supplier.
+* DRC in sign-off covers the tool's sample of windows, not the whole layout.
+* The static drop rests on the workload's instance power and the specification's macro power.
