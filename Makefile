@@ -25,7 +25,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: platform synth floorplan place early check-floorplan report-place check-vt feed-points scan-shift model-test unit bench probes ci clean-flow
+.PHONY: bank-rw-bad mutant-proofs platform synth floorplan place early check-floorplan report-place check-vt feed-points scan-shift model-test unit bench probes ci clean-flow
 
 platform: $(PLATFORM_DIR)/config.mk
 
@@ -229,6 +229,7 @@ model-test:
 	diff -r -x README.rst tests/cases build/cases_check
 
 unit:
+	bash tests/bank_rw/run_bench.sh
 	sh tests/unit/run_cfg.sh
 	sh tests/unit/run_unit.sh
 	bash tests/unit/run_front.sh
@@ -236,6 +237,20 @@ unit:
 
 bench:
 	signoff run signoff/src_top.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench
+
+# The bank checks on a copy of the RTL whose pass 1 writes back into the bank it reads: must fail.
+bank-rw-bad:
+	rm -rf build/bank_rw_bad && mkdir -p build/bank_rw_bad
+	cp -r rtl build/bank_rw_bad/rtl
+	sed -i 's/bank_7 <= bank_plus(tag\[6\].bank, 2.d1);/bank_7 <= bank_plus(tag[6].bank, 2'"'"'d0);/' build/bank_rw_bad/rtl/src_seq.sv
+	! cmp -s rtl/src_seq.sv build/bank_rw_bad/rtl/src_seq.sv
+	if RTL=build/bank_rw_bad/rtl OUT=build/bank_rw_bad/out bash tests/bank_rw/run_bench.sh > build/bank_rw_bad.log 2>&1; then \
+	  echo "bank-rw-bad: the bank checks passed a bank that is read in the cycle of its write"; exit 1; fi
+	grep -m 3 "BENCH FAIL\|runs passed" build/bank_rw_bad.log
+
+# Equivalence proofs of the two surviving mutants (sby, about 6 minutes).
+mutant-proofs:
+	sh tests/mutants/run_proofs.sh
 
 probes:
 	sh scripts/latency_probe.sh

@@ -39,7 +39,8 @@ that covers it. Bench runs are named by their ``+test`` argument.
        row register breaks one of them.
      - medium
      - One row register per macro.
-     - every window of ``workload``, and the no-read-during-write assertion
+     - every window of ``workload``, with the bank's read-during-write assertion in every bench
+       run, and the macro pin check bound into every bank by ``tests/bank_rw/run_bench.sh``
    * - R5
      - A synchronized ``hresetn`` held the slave in reset two cycles after release and dropped a
        first-cycle write.
