@@ -3,6 +3,9 @@
 # its SLVT twin, which has the same footprint, pins and pin shapes. No cell moves, no cell or
 # net is added, and every wire stays as routed, so the stage needs no new route. The timer reads
 # the parasitics that the flow extracts from the routed layout (RCX_RULES).
+# In the timer's session a master swap also removes the routing of the cell's nets (run
+# closure_1 lost three nets' wires so), so the swaps chosen there are applied to a second copy
+# of the routed database, which no router watches, and that copy is written.
 # Reads 5_3_fillcell.odb, the routed database before this stage, so that the stage can run
 # again; writes 5_route.odb and 5_route.sdc, which the final step reads.
 # The stage fails when a cell moved or changed its footprint, when the netlist changed, or when
@@ -77,5 +80,35 @@ if {$hold_ps < 0} {
 }
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 4
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# SWAPS ON THE ROUTED COPY
+proc wired_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+set routed_db [odb::dbDatabase_create]
+odb::read_db $routed_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+set routed_block [[$routed_db getChip] getBlock]
+set wired_before [wired_nets $routed_block]
+foreach line $swapped {
+  lassign $line name old_master new_master
+  set inst [$routed_block findInst $name]
+  set master [$routed_db findMaster $new_master]
+  if {$inst eq "NULL" || $master eq "NULL" || [[$inst getMaster] getName] ne $old_master} {
+    utl::error FLW 156 "ECO: cannot swap $name from $old_master to $new_master in the routed copy"
+  }
+  if {![$inst swapMaster $master]} {
+    utl::error FLW 157 "ECO: swapMaster refused $name to $new_master"
+  }
+}
+set wired_after [wired_nets $routed_block]
+if {$wired_after != $wired_before} {
+  utl::error FLW 158 "ECO: routed nets went from $wired_before to $wired_after in the routed copy"
+}
+utl::info FLW 159 "ECO: [llength $swapped] swaps applied to the routed copy; $wired_after nets keep their wires"
+odb::write_db $routed_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -28,6 +28,43 @@ foreach entry $macro_clock_pins {
     [format %.1f [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]] um from its driver"
 }
 
+# REGISTERS ON TREE BRANCHES
+# The tree builder can leave a register on a net that also feeds clock buffers, where the edge is
+# slow: 65.9 ps at TT in run closure_1, over sign-off's 60 ps. Such a register moves to the
+# nearest buffer that the same net feeds, so that it sits on a leaf like its neighbours.
+proc is_clock_buffer {inst} {
+  return [expr {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}]
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set best_distance -1
+  foreach load [$net getITerms] {
+    set buffer [$load getInst]
+    if {![$load isInputSignal] || ![is_clock_buffer $buffer]} {
+      continue
+    }
+    set box [$buffer getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best_distance $distance
+      set best_net [[$buffer getFirstOutput] getNet]
+    }
+  }
+  if {$best_distance >= 0} {
+    $clock_pin disconnect
+    $clock_pin connect $best_net
+    puts "Register [$inst getName] moved from branch [$net getName] to [$best_net getName]"
+  }
+}
+
 # SCAN CHAIN ORDER
 source $::env(FLOW_DIR)/scan_reorder.tcl
 
