@@ -126,3 +126,60 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - ``rst_n`` is synchronized on assertion as well as release, and the port handshakes are
        reset from the synchronized reset. The delay is stated in the *Interface* document.
      - ``resets`` (offsets inside the cycle)
+
+Implementation findings
+-----------------------
+
+Sign-off of the routed runs found the following in the flow. Each changed a flow script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The die came from a core aspect ratio plus margins and was 1.584:1, outside 1.59 to 1.61.
+     - medium
+     - ``flow/outline.tcl`` computes die and core from the scan-swapped area, 48% and 1.6:1.
+     - ``make check-floorplan``, sign-off ``goals``
+   * - C2
+     - The engine loop path missed setup by 5.0 ps after routing, while the flow's global-route
+       estimate had it met: the estimate was 23 to 25 ps too hopeful on a net of 70 loads.
+     - high
+     - Repairs keep 25 ps of setup margin, measured endpoint by endpoint
+       (``scripts/endpoint_slack.tcl``), and a VT-swap ECO mends what remains after routing.
+     - sign-off ``slack``, ``runs/closure_1.rst``
+   * - C3
+     - A 20 ps hold margin put about 9,200 buffers on shift paths within one clock leaf.
+     - medium
+     - A 12 ps margin, the largest measured gap between the flow's estimate and sign-off near
+       the margin.
+     - sign-off ``slack`` (hold at FF), ``runs/closure_1.rst``
+   * - C4
+     - The chain order left buffers without a load; deleting them after the tree stopped the repair.
+     - low
+     - They are removed at the start of global routing, in a fresh session.
+     - ``flow/remove_unloaded.tcl`` log, sign-off ``structure``
+   * - C5
+     - The static drop reached 22.5 mV in the bank region with each macro at its Liberty power.
+     - high
+     - M6 and M7 pairs of the widest legal strap, M7 at a 6.4 um pitch.
+     - ``make ir-spec``, ``make ir-listed``
+   * - C6
+     - The database written from the ECO's timer session, after its master swaps, had lost the
+       wires of the swapped cells' nets and gained 44,058 stacked V1 and V2 vias: sign-off found
+       three nets open and V1 without its M2 enclosure.
+     - high
+     - The swaps are applied to a second copy of the routed database, which must keep every wire.
+     - ``flow/eco.tcl`` (stage fails on a lost wire), sign-off ``routing`` and ``lvs``
+   * - C7
+     - The tree builder left one register on a branch that feeds 18 leaf buffers, with a 65.9 ps
+       clock edge at TT (limit 60 ps).
+     - medium
+     - After the tree, such a register joins the nearest buffer of its net.
+     - sign-off ``clocks``
+
