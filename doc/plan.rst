@@ -418,9 +418,10 @@ cycle-by-cycle model of the queues for ``ENGINES`` of 4, 5 and 6.
 Floorplan
 ---------
 
-The outline follows from the first synthesis. It mapped 14,568 um2 of cells and macros, so 48%
-starting utilization needs a core of about 30,350 um2, which at 1.6:1 is 220 by 138 um. The
-flow sizes the core from the netlist after scan replacement and gives a 230.7 by 145.7 um die.
+The outline is the die, 1.6 times as wide as it is tall, at 48% starting utilization. The
+frozen netlist has 15,541 um2 of cells and macros after scan replacement, so the flow
+(``flow/outline.tcl``) computes a core of 228.7 by 141.2 um with 2 um margins and a die of 232.8
+by 145.5 um (33,886 um2, 1.600:1).
 Inputs enter on the west edge (``base_`` on the north half, ``enh_`` on the south half), the
 bitstream leaves on the east edge and the AHB port, clocks, resets and scan ports sit on the
 south edge, the AHB pins in the middle third.

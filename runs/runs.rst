@@ -68,3 +68,13 @@ parasitics are placement estimates. Areas are standard cells and macros.
      - 0 (router); sign-off drc passed on its sample
      - 11,574 cells; 477,251 um of wire
      - ``full_2.rst``
+   * - closure_1
+     - 4473499 (flow), db88b7c (RTL)
+     - GDS and a full sign-off run: 1.6:1 outline, new grid and margins, first VT-swap ECO
+     - -8.6 (extracted), +9.3 after the ECO; sign-off +40.1
+     - 0 after the ECO
+     - +4.5 at FF; sign-off +4.1
+     - 0
+     - 0 (router); sign-off drc failed (stacked vias written by the ECO's session)
+     - 11,111 cells; 476,661 um of wire
+     - ``closure_1.rst``
