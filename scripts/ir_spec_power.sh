@@ -20,6 +20,7 @@ if [ -z "${IR_OUT_DIR:-}" ]; then
   IR_OUT_DIR=$(mktemp -d) || exit 1
   trap 'rm -rf "$IR_OUT_DIR"' EXIT
 fi
+mkdir -p "$IR_OUT_DIR" || exit 1
 export IR_OUT_DIR
 log="$IR_OUT_DIR/ir_spec_power.log"
 
