@@ -4,8 +4,8 @@ Integration notes
 ``src_top`` is one flat hard block on ASAP7 with its own clock trees, ten SRAM macros and a
 power grid that ends on M7 straps. It uses M1 to M7 and leaves no track over it to the chip.
 The ports and the register map are in the *Interface* document. Every figure below comes from
-run full_2 and is regenerated from the release run, together with the tables that these notes
-include.
+run release_1 (release 1.0), and the included tables are generated from its views
+(``make integration-tables``).
 
 Placement and pins
 ------------------
@@ -148,11 +148,13 @@ of 0.70 V). What is left is what the chip's own grid may add up to the feed poin
 
 .. include:: integration_power.rst
 
-The drop is computed from the instance power of the sign-off power analysis of run full_2, with
-the specification's macro power (1.5 mW for each 128x64 macro and 4 mW for the 256x128 macro)
-and, for the record, with the macros' own Liberty power. The sign-off power report of run full_2
-gives 70.7 mW (101 mA a rail at 0.70 V), because the tool adds its own macro power. The chip
-should size its supply for that figure until the macro power is settled.
+The drop is computed from the instance power of the sign-off power analysis of run release_1,
+with the specification's macro power (1.5 mW for each 128x64 macro and 4 mW for the 256x128
+macro) and, for the record, with the macros' own Liberty power. On the workload at TT the block
+draws 53.1 mW with the macros at their Liberty power (2.82 mW for each 128x64), about 76 mA a
+rail at 0.70 V, and 42.4 mW with the specification's figures. The chip should size its supply
+for the larger figure. Sign-off's own power and IR checks stop on the locked macro power of this
+release (a fault of the tool), so these figures come from the project's IR check.
 
 Test
 ----
@@ -201,7 +203,7 @@ corner, and a manifest (``MANIFEST.tsv``) with each file's size and SHA-256.
      - parasitics of the final layout, for every corner
    * - ``src_top_func.sdc``, ``src_top_shift.sdc``
      - constraints of each mode without the port drivers and loads. They read without the
-       sign-off helper, because the reference register is written in.
+       SDC procedures of the sign-off command, because the reference register is written in.
    * - ``src_top_scan_chains.txt``
      - scan chain report
    * - ``make_platform.py``

@@ -78,3 +78,23 @@ parasitics are placement estimates. Areas are standard cells and macros.
      - 0 (router); sign-off drc failed (stacked vias written by the ECO's session)
      - 11,111 cells; 476,661 um of wire
      - ``closure_1.rst``
+   * - closure_2
+     - cd10cc6 (flow), db88b7c (RTL)
+     - tree to GDS from closure_1's placement, 6 threads; sign-off with ``--record``
+     - -39.9 (extracted), +33.8 after the ECO; sign-off -6.7
+     - sign-off -42.5 on 8 endpoints
+     - +4.0 at FF; sign-off +3.5
+     - 0
+     - 0 (router); sign-off drc passed on its sample
+     - 11,109 cells; 476,614 um of wire
+     - ``release_1.rst`` (same databases)
+   * - release_1
+     - cd10cc6 (flow), db88b7c (RTL)
+     - ``make signoff`` from a clean clone, 8 threads, 107 min; views
+     - as closure_2; sign-off -6.7 (open)
+     - sign-off -42.5 on 8 endpoints
+     - sign-off +3.5 at FF
+     - 0
+     - 0 (router); sign-off drc passed on its sample
+     - 11,109 cells; 476,614 um of wire
+     - ``release_1.rst``

@@ -223,8 +223,8 @@ if {$step eq "model"} {
 
 # INTEGRATION CONSTRAINTS
 # The budgets are counted from the register nearest the clock's mean arrival, which the
-# sign-off helper picks on the built tree. Its choice is written in as a fixed reference pin,
-# so that the file reads without the helper.
+# procedures of the sign-off command pick on the built tree. Its choice is written in as a fixed reference pin,
+# so that the file reads without them.
 if {$step eq "constraints"} {
   set ::clock_tree_built 1
   read_sdc $sdc
