@@ -14,6 +14,15 @@ set_clock_uncertainty -hold 10 [get_clocks hclk]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
+# FANOUT
+# For the flow's repairs only: no signal net drives more than 32 loads. In run release_1 the
+# enhancement skid's load enable (net7405) drove 122 registers along the west edge through one
+# BUFx24; the flow's estimates passed it, while sign-off's extraction read up to 433 ps of slew
+# at SS against the 320 ps limit and a setup miss of 6.7 ps through it. At 32 loads such a net
+# is split into buffered branches of about a quarter of that span. Sign-off reads its own
+# limits, not this file.
+set_max_fanout 32 [current_design]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

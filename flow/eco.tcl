@@ -79,6 +79,8 @@ if {$hold_ps < 0} {
   utl::error FLW 155 "ECO: hold is [format %.2f $hold_ps] ps after the swaps"
 }
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 4
+# The flow's extracted slew and load misses, beside sign-off's electrical check in the record.
+report_check_types -max_slew -max_capacitance -violators
 
 # SWAPS ON THE ROUTED COPY
 proc wired_nets {block} {
