@@ -182,4 +182,12 @@ Sign-off of the routed runs found the following in the flow. Each changed a flow
      - medium
      - After the tree, such a register joins the nearest buffer of its net.
      - sign-off ``clocks``
+   * - C8
+     - The load enable of the enhancement skid reached the routed database as one net of 122
+       loads from one ``BUFx24``, which the flow's estimates passed: sign-off read 433 ps of slew
+       (limit 320 ps) and a setup miss of 6.7 ps through it (run release_1).
+     - high
+     - The flow's constraints limit every signal net to 32 loads, so that the repairs split such
+       a net and no later repair merges it again.
+     - sign-off ``slack`` and ``electrical``, ``runs/closure_3.rst``
 

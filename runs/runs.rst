@@ -98,3 +98,14 @@ parasitics are placement estimates. Areas are standard cells and macros.
      - 0 (router); sign-off drc passed on its sample
      - 11,109 cells; 476,614 um of wire
      - ``release_1.rst``
+   * - closure_3
+     - b506044 (flow), db88b7c (RTL)
+     - ``make signoff`` from a clean clone, 8 threads, 76 min; fanout limit of 32 in the flow;
+       views; release 1.1
+     - +17.7 (extracted), no ECO swap needed; sign-off +26.0
+     - 0
+     - +1.1 at FF; sign-off +0.19
+     - 0
+     - 0 (router); sign-off drc passed on its sample
+     - 11,160 cells; 481,540 um of wire
+     - ``closure_3.rst``
