@@ -37,7 +37,14 @@ set outside [at_mean_arrival clk]
 
 set west_inputs [get_ports {base_valid base_data[*] base_sid[*] base_init base_last enh_valid enh_data[*] enh_last}]
 set_input_delay {*}$outside -max 400 $west_inputs
-set_input_delay {*}$outside -min 0 $west_inputs
+# For the flow's hold repair only, the west inputs and the scan inputs may change 10 ps before
+# the clock (sign-off: 0 ps). On run closure_3, timing every FF hold endpoint with the flow's
+# global-route estimate and with sign-off's extracted parasitics (scripts/endpoint_slack.tcl,
+# scripts/slack_gap.py) put the estimate up to 19.3 ps above the extraction on paths from these
+# inputs (u_base_skid.out_data, u_cdc scan inputs), against 11.0 ps for 99.9% of the endpoints
+# within 30 ps; sign-off read +0.19 ps on base_data[18]. With the 12 ps hold margin, these paths
+# are repaired to 22 ps on the estimate.
+set_input_delay {*}$outside -min -10 $west_inputs
 set_output_delay {*}$outside -max 400 [get_ports {base_ready enh_ready}]
 set_output_delay {*}$outside -min 0 [get_ports {base_ready enh_ready}]
 
@@ -50,7 +57,7 @@ set_output_delay {*}$outside -min 0 [get_ports {bs_valid bs_data[*] bs_last}]
 set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$outside -max 300 $clk_scan_inputs
-set_input_delay {*}$outside -min 0 $clk_scan_inputs
+set_input_delay {*}$outside -min -10 $clk_scan_inputs
 set_output_delay {*}$outside -max 300 $clk_scan_outputs
 set_output_delay {*}$outside -min 0 $clk_scan_outputs
 
@@ -77,7 +84,7 @@ set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
 
 # The hclk chain (15) gets 30% of the hclk period, as the clk chains do of theirs.
 set_input_delay {*}$ahb_outside -max 750 [get_ports {scan_in[15]}]
-set_input_delay {*}$ahb_outside -min 0 [get_ports {scan_in[15]}]
+set_input_delay {*}$ahb_outside -min -10 [get_ports {scan_in[15]}]
 set_output_delay {*}$ahb_outside -max 750 [get_ports {scan_out[15]}]
 set_output_delay {*}$ahb_outside -min 0 [get_ports {scan_out[15]}]
 
