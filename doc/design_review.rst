@@ -190,4 +190,12 @@ Sign-off of the routed runs found the following in the flow. Each changed a flow
      - The flow's constraints limit every signal net to 32 loads, so that the repairs split such
        a net and no later repair merges it again.
      - sign-off ``slack`` and ``electrical``, ``runs/closure_3.rst``
+   * - C9
+     - Hold at FF was met by +0.19 ps on the input ``base_data[18]`` (run closure_3): on paths from
+       the west and scan inputs the flow's global-route estimate was up to 19.3 ps above
+       sign-off's extracted timing, more than the 12 ps hold margin.
+     - medium
+     - The flow's hold repair sees those inputs change 10 ps before the clock; sign-off keeps
+       0 ps.
+     - sign-off ``slack`` (hold at FF +4.9 ps, inputs +7.5 ps or more), ``runs/closure_4.rst``
 

@@ -4,7 +4,7 @@ Integration notes
 ``src_top`` is one flat hard block on ASAP7 with its own clock trees, ten SRAM macros and a
 power grid that ends on M7 straps. It uses M1 to M7 and leaves no track over it to the chip.
 The ports and the register map are in the *Interface* document. Every figure below comes from
-run closure_3 (release 1.1), and the included tables are generated from its views
+run closure_4 (release 1.1), and the included tables are generated from its views
 (``make integration-tables``).
 
 Placement and pins
@@ -92,9 +92,9 @@ The budgets are counted from the mean arrival of the port's clock at the block's
 at the pin by the input delay after that arrival. An output is valid at the pin by the period
 less the output delay, and the chip's path from the pin to its own register must fit in the
 output delay. The minimum delays are 0 ps, so the chip's own hold paths must not be faster than
-the block's clock arrival. The block keeps little hold margin of its own at its inputs: in run
-closure_3 the least is +0.19 ps at FF, from ``base_data[18]``, whose register is clocked 27 ps
-after the reference register at FF (the flow's extracted timing).
+the block's clock arrival. The block's own hold margin at its inputs is small: in run closure_4 the
+least is +7.5 ps at FF, into ``u_base_skid.out_data[27]`` from the ``base_data`` port (the
+project's endpoint timing with sign-off's parasitics), since the west-edge registers are clocked later than the reference register.
 
 .. list-table::
    :header-rows: 1
@@ -150,14 +150,13 @@ of 0.70 V). What is left is what the chip's own grid may add up to the feed poin
 
 .. include:: integration_power.rst
 
-The drop is computed from the instance power of the sign-off power analysis of run closure_3,
+The drop is computed from the instance power of the sign-off power analysis of run closure_4,
 with the specification's macro power (1.5 mW for each 128x64 macro and 4 mW for the 256x128
 macro) and, for the record, with the macros' own Liberty power. On the workload at TT the block
 draws 53.1 mW with the macros at their Liberty power (2.82 mW for each 128x64), about 76 mA a
 rail at 0.70 V, and 42.4 mW with the specification's figures. The chip should size its supply
 for the larger figure. Sign-off's own power and IR checks stop on the locked macro power of this
-release (a fault of the tool), so these figures come from the project's IR check (run closure_3:
-53.1 and 42.4 mW, as in release_1).
+release (a fault of the tool), so these figures come from the project's IR check (run closure_4).
 
 Test
 ----

@@ -101,7 +101,7 @@ parasitics are placement estimates. Areas are standard cells and macros.
    * - closure_3
      - b506044 (flow), db88b7c (RTL)
      - ``make signoff`` from a clean clone, 8 threads, 76 min; fanout limit of 32 in the flow;
-       views; release 1.1
+       views
      - +17.7 (extracted), no ECO swap needed; sign-off +26.0
      - 0
      - +1.1 at FF; sign-off +0.19
@@ -109,3 +109,14 @@ parasitics are placement estimates. Areas are standard cells and macros.
      - 0 (router); sign-off drc passed on its sample
      - 11,160 cells; 481,540 um of wire
      - ``closure_3.rst``
+   * - closure_4
+     - df38e65 (flow), db88b7c (RTL)
+     - ``make signoff`` from a clean clone, 8 threads, 71 min; 10 ps hold allowance on the west
+       and scan inputs in the flow; views; release 1.1
+     - +33.1 (extracted), no ECO swap needed; sign-off +40.3
+     - 0
+     - sign-off +4.9 at FF (a shift path; the inputs +7.5 or more)
+     - 0
+     - 0 (router); sign-off drc passed on its sample
+     - 11,173 cells; 481,732 um of wire
+     - ``closure_4.rst``
