@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                      # twice the planned 50,000 placed instances
+cells = 100000                      # twice the specification's 50,000 placed instances
 
 [limits]
 ir_drop_pct = 3
@@ -9,11 +9,12 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M7"
 
-# The analysis adds these to each macro's Liberty power, which the workload puts at 2.82 mW.
-# That alone exceeds the specification's 1.5 mW for the 128x64, so nothing is added there,
-# and the 256x128 is brought up to its 4 mW.
+# The analysis adds these to each macro's own Liberty power, which the workload puts at about
+# 2.82 mW for either macro, and takes only figures above zero. The 256x128 is brought up to its
+# 4 mW. The 128x64 has no entry and keeps its Liberty power, which is above its 1.5 mW, so the
+# drop is judged at a heavier macro load than the specification's.
 [power]
-macro_mw = { fakeram7_128x64 = 0.0, fakeram_256x128 = 1.2 }
+macro_mw = { fakeram_256x128 = 1.2 }
 
 [timing]
 max_delay_ns = 1.0                  # crossings between clk and hclk, asynchronous inputs
