@@ -140,6 +140,14 @@ clock-tt:
 	  { tail -n 20 build/clock_tt.log; exit 1; }
 	grep -E "^CLOCK" build/clock_tt.log
 
+# The same figures on the globally routed database, from the routes' estimates, to judge a tree
+# change before detailed routing.
+clock-tt-grt:
+	CLOCK_ODB=$(RESULTS)/5_1_grt.odb CLOCK_SPEF=global_route CLOCK_SDC=constraints/src_top_func.sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit scripts/clock_tt.tcl > build/clock_tt_grt.log 2>&1 || \
+	  { tail -n 20 build/clock_tt_grt.log; exit 1; }
+	grep -E "^CLOCK" build/clock_tt_grt.log
+
 scan-shift-final:
 	SCAN_OUT=build/scan_final sh scripts/scan_shift.sh $(RESULTS)/6_final.odb $(CHAINS_CTS)
 

@@ -494,3 +494,10 @@ Clock tree
 so the bank read path and the write-back see the same latency as the registers around them. The
 aim is 300 ps of insertion delay and 30 ps of skew among the port registers at TT. ``hclk`` has
 its own tree for the AHB slave and the ``hclk`` side of the crossings.
+
+The tree builder divides the die evenly, so a last-level buffer over a crowded region drives
+more leaves over longer wires, and its registers come late. After the tree, the flow estimates
+the port registers' clock arrivals and gives each last-level buffer whose port registers arrive
+more than 8 ps after their mean (at the slow corner) a twin that takes half of its leaves
+(``flow/clock_balance.tcl``). ``make clock-tt-grt`` reads the same figures as ``make clock-tt`` on
+the globally routed database, before detailed routing.

@@ -65,6 +65,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+source $::env(FLOW_DIR)/clock_balance.tcl
+
 # SCAN CHAIN ORDER
 source $::env(FLOW_DIR)/scan_reorder.tcl
 

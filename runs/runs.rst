@@ -3,7 +3,11 @@ Runs
 
 One row per run that reached a stage. Setup and hold are at SS (0.63 V, 100 C) with 5% OCV and
 30 ps uncertainty, from the flow's own timer; before the clock tree the clocks are ideal and the
-parasitics are placement estimates. Areas are standard cells and macros.
+parasitics are placement estimates. Before routing, the area is that of the standard cells and
+macros at placement. From full_1 on it is the standard-cell area without taps and fill cells
+(the final report's cell classes; for closure_3 and closure_4 recomputed from it), and the placed
+cells are every placed instance but taps and fill, the ten macros included, where the record
+gives them.
 
 .. list-table::
    :header-rows: 1
@@ -17,6 +21,7 @@ parasitics are placement estimates. Areas are standard cells and macros.
      - Overflow
      - DRC
      - Area (um2)
+     - Placed cells
      - Record
    * - place_1
      - c00c9fa (RTL), 16b2bb1 (flow)
@@ -26,7 +31,8 @@ parasitics are placement estimates. Areas are standard cells and macros.
      - -15.4 (ideal clocks, before repair)
      - not routed
      - not routed
-     - 15,312 at 48%
+     - 15,312 (cells and macros) at 48%
+     - 85,136 kit cells
      - ``place_1.rst``
    * - place_2
      - 5dd0e82
@@ -36,7 +42,8 @@ parasitics are placement estimates. Areas are standard cells and macros.
      - -15.3 (ideal clocks, before repair)
      - not routed
      - not routed
-     - 15,427 at 48%
+     - 15,427 (cells and macros) at 48%
+     - not recorded
      - ``place_1.rst`` (same floorplan; the RTL fixes of 16b2bb1)
    * - route_1
      - c00c9fa (RTL), flow of this record
@@ -47,6 +54,7 @@ parasitics are placement estimates. Areas are standard cells and macros.
      - 0
      - 0 (router)
      - +4.8% hold buffers over place_1
+     - not recorded
      - ``route_1.rst``
    * - full_1
      - f829f77 (flow), db88b7c (RTL)
@@ -56,7 +64,8 @@ parasitics are placement estimates. Areas are standard cells and macros.
      - +9.0 at FF; sign-off +9.0
      - 0
      - 0 (router); sign-off drc passed on its sample
-     - 11,548 cells; 513,128 um of wire
+     - 11,548; 513,128 um of wire
+     - 86,283 instances at placement, 4,937 taps among them
      - ``full_1.rst``
    * - full_2
      - 21e330e (flow), db88b7c (RTL)
@@ -66,7 +75,8 @@ parasitics are placement estimates. Areas are standard cells and macros.
      - +12.3 at FF; sign-off +12.4
      - 0
      - 0 (router); sign-off drc passed on its sample
-     - 11,574 cells; 477,251 um of wire
+     - 11,574; 477,251 um of wire
+     - 92,225 (sign-off's placement count, which the record does not break down)
      - ``full_2.rst``
    * - closure_1
      - 4473499 (flow), db88b7c (RTL)
@@ -76,7 +86,8 @@ parasitics are placement estimates. Areas are standard cells and macros.
      - +4.5 at FF; sign-off +4.1
      - 0
      - 0 (router); sign-off drc failed (stacked vias written by the ECO's session)
-     - 11,111 cells; 476,661 um of wire
+     - 11,111; 476,661 um of wire
+     - not recorded
      - ``closure_1.rst``
    * - closure_2
      - cd10cc6 (flow), db88b7c (RTL)
@@ -86,7 +97,8 @@ parasitics are placement estimates. Areas are standard cells and macros.
      - +4.0 at FF; sign-off +3.5
      - 0
      - 0 (router); sign-off drc passed on its sample
-     - 11,109 cells; 476,614 um of wire
+     - 11,109; 476,614 um of wire
+     - 85,856 (as release_1)
      - ``release_1.rst`` (same databases)
    * - release_1
      - cd10cc6 (flow), db88b7c (RTL)
@@ -96,7 +108,8 @@ parasitics are placement estimates. Areas are standard cells and macros.
      - sign-off +3.5 at FF
      - 0
      - 0 (router); sign-off drc passed on its sample
-     - 11,109 cells; 476,614 um of wire
+     - 11,109; 476,614 um of wire
+     - 85,856
      - ``release_1.rst``
    * - closure_3
      - b506044 (flow), db88b7c (RTL)
@@ -107,7 +120,8 @@ parasitics are placement estimates. Areas are standard cells and macros.
      - +1.1 at FF; sign-off +0.19
      - 0
      - 0 (router); sign-off drc passed on its sample
-     - 11,160 cells; 481,540 um of wire
+     - 11,160; 481,540 um of wire
+     - 86,863
      - ``closure_3.rst``
    * - closure_4
      - df38e65 (flow), db88b7c (RTL)
@@ -118,5 +132,6 @@ parasitics are placement estimates. Areas are standard cells and macros.
      - sign-off +4.9 at FF (a shift path; the inputs +7.5 or more)
      - 0
      - 0 (router); sign-off drc passed on its sample
-     - 11,173 cells; 481,732 um of wire
+     - 11,173; 481,732 um of wire
+     - 87,042
      - ``closure_4.rst``

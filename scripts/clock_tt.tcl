@@ -3,7 +3,8 @@
 # Reads the TT views of the cells in use, the database, its extracted parasitics and the func
 # constraints. Derates are taken off, so the figures are nominal TT. A port register is one that
 # a clk data port reaches or that drives a clk output port with no register between.
-# Environment: CLOCK_ODB, CLOCK_SPEF (none: placement estimates), CLOCK_SDC, PLATFORM_DIR.
+# Environment: CLOCK_ODB, CLOCK_SPEF (a SPEF file; none: placement estimates; global_route: the
+# estimates of a globally routed database), CLOCK_SDC, PLATFORM_DIR.
 # Exits 1 when a file is missing or no port register is found; an aim missed is reported, not failed.
 
 proc need {name} {
@@ -19,7 +20,7 @@ set spef [need CLOCK_SPEF]
 set sdc [need CLOCK_SDC]
 set lib_dir [need PLATFORM_DIR]/lib/NLDM
 set files [list $odb $sdc]
-if {$spef ne "none"} {
+if {$spef ne "none" && $spef ne "global_route"} {
   lappend files $spef
 }
 foreach path $files {
@@ -39,10 +40,17 @@ foreach lib $libs {
 }
 read_db $odb
 if {$spef eq "none"} {
-  # Before routing: placement estimates, with the clock wires on M5 as the tree step assumed.
+  # Before routing: placement estimates, with the platform's layer values and the clock wires
+  # on M5 as the tree step assumed. Without the layer values the clock wires count no load.
+  source [need PLATFORM_DIR]/setRC.tcl
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   puts "CLOCK parasitics: placement estimates"
+} elseif {$spef eq "global_route"} {
+  # After global routing: the routes that the database keeps, with the platform's layer values.
+  source [need PLATFORM_DIR]/setRC.tcl
+  estimate_parasitics -global_routing
+  puts "CLOCK parasitics: global-route estimates"
 } else {
   read_spef $spef
   puts "CLOCK parasitics: $spef"
