@@ -184,6 +184,8 @@ VIEW_RUN ?= $(error name the run of the final database, e.g. VIEW_RUN=release_1)
 VIEW_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 VIEW_LOGS = $(VIEW_DIR)_logs
 VIEW_IR_LOGS ?= build/ir_spec/ir_spec_power.log build/ir_listed/ir_spec_power.log
+# Sign-off's report whose power and ir figures the integration notes give (make signoff-checks writes it).
+VIEW_SIGNOFF ?= build/signoff/src_top/report.json
 
 views:
 	rm -rf $(VIEW_DIR) $(VIEW_LOGS)
@@ -214,7 +216,7 @@ integration-tables:
 	done
 	python3 scripts/views_tables.py --run $(VIEW_RUN) --views $(VIEW_DIR) \
 	  --clocks $(VIEW_LOGS)/clock_slow.txt $(VIEW_LOGS)/clock_typ.txt $(VIEW_LOGS)/clock_fast.txt \
-	  --config $(SIGNOFF_CONFIG) --ir $(VIEW_IR_LOGS) --out doc
+	  --config $(SIGNOFF_CONFIG) --ir $(VIEW_IR_LOGS) --signoff $(VIEW_SIGNOFF) --out doc
 
 # The sign-off run and the project's own checks of the final layout, each run whatever the others gave.
 signoff-checks:
@@ -242,6 +244,7 @@ unit:
 	sh tests/unit/run_unit.sh
 	bash tests/unit/run_front.sh
 	$(PYTHON_EXE) tests/gds_layers/test_check_gds_layers.py
+	python3 tests/views_tables/test_views_tables.py
 
 bench:
 	signoff run signoff/src_top.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench

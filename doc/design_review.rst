@@ -130,7 +130,8 @@ that covers it. Bench runs are named by their ``+test`` argument.
 Implementation findings
 -----------------------
 
-Sign-off of the routed runs found the following in the flow. Each changed a flow script.
+Sign-off of the routed runs found the following in the flow and in the sign-off configuration.
+Each changed a flow script or the configuration.
 
 .. list-table::
    :header-rows: 1
@@ -198,4 +199,21 @@ Sign-off of the routed runs found the following in the flow. Each changed a flow
      - The flow's hold repair sees those inputs change 10 ps before the clock; sign-off keeps
        0 ps.
      - sign-off ``slack`` (hold at FF +4.9 ps, inputs +7.5 ps or more), ``runs/closure_4.rst``
-
+   * - C10
+     - Sign-off's ``power`` and ``ir`` stopped in runs closure_1 to closure_4 and release_1 with
+       "power.macro_mw: fakeram7_128x64 must be a macro of the layout, with a power above zero":
+       the limits gave the 128x64 macro an added power of 0.0 mW, which the command does not take.
+       The two checks stood as 'tool:' rows, although the command ran as documented.
+     - high
+     - The limits name only the 256x128 macro (1.2 mW added to its Liberty power, to reach the
+       specification's 4 mW); the 128x64 keeps its Liberty power (2.82 mW on the workload), above
+       the specification's 1.5 mW, so the drop is judged at a heavier load. The two rows are gone.
+     - sign-off ``power`` and ``ir`` in runs closure_5 and release_2
+   * - C11
+     - The skew among the ``clk`` port registers at TT was 34.2 ps (run closure_4) against the
+       plan's 30 ps: two last-level buffers of the tree over the crowded south-west corner drove
+       13 and 19 leaves (median 10), and the enhancement skid's registers there came last.
+     - low
+     - After the tree, a last-level buffer whose port registers arrive more than 8 ps after their
+       mean gets a twin that takes half its leaves (``flow/clock_balance.tcl``).
+     - ``make clock-tt``, ``make clock-tt-grt``, ``runs/release_2.rst``

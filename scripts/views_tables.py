@@ -2,6 +2,7 @@
 """Generate the tables of the integration notes from the hand-off views and the run's reports."""
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -192,11 +193,49 @@ def feed_rows(config_path, pins):
     return rows
 
 
-def power_doc(run, config_path, ir_logs, lef_path):
+def signoff_power_rows(report_path):
+    """Sign-off's own figures: the workload's power from check power, the drop from check ir."""
+    try:
+        checks = json.loads(read(report_path))["checks"]
+        power, ir = checks["power"], checks["ir"]
+    except (ValueError, KeyError) as error:
+        fail(f"{report_path}: no power and ir checks ({error})")
+    if power.get("status") != "pass" or ir.get("status") != "pass":
+        fail(f"{report_path}: power {power.get('status')}, ir {ir.get('status')}; both must have passed")
+    try:
+        total_mw = float(power["figures"]["power_mw"]["value"])
+    except (KeyError, TypeError, ValueError):
+        fail(f"{report_path}: power gives no power_mw")
+    try:
+        # The worst rail's drop in mV and in percent of the supply give the supply itself.
+        volts = float(ir["figures"]["ir_drop_mv"]["value"]) / float(ir["figures"]["ir_drop_pct"]["value"]) / 10
+    except (KeyError, TypeError, ValueError, ZeroDivisionError):
+        fail(f"{report_path}: ir gives no ir_drop_mv and ir_drop_pct")
+    rows = []
+    for rail in ("VDD", "VSS"):
+        items = [item for item in ir.get("items", []) if item.get("name") == f"drop/{rail}"]
+        if len(items) != 1:
+            fail(f"{report_path}: ir has {len(items)} items drop/{rail}, expected 1")
+        found = re.fullmatch(r"(\S+) % \(at most (\S+)\), (\S+) mV at (\S+) \(.*\)", items[0].get("text", ""))
+        if not found:
+            fail(f"{report_path}: unread ir item {items[0].get('text')!r}")
+        pct, limit_pct, where = float(found[1]), float(found[2]), found[4]
+        drop_mv = pct * volts * 10
+        limit_mv = limit_pct * volts * 10
+        rows.append([f"``{rail}``", f"{total_mw:.1f}", f"{total_mw / volts:.1f}", f"{drop_mv:.1f} ({pct:.2f}%)",
+                     f"{100 * pct / limit_pct:.0f}% of {limit_pct:g}%", f"{limit_mv - drop_mv:.1f}", f"``{where}``"])
+    return rows
+
+
+def power_doc(run, config_path, ir_logs, lef_path, report_path):
     _, _, pins = lef_pins(read(lef_path))
-    text = header(run, [config_path] + list(ir_logs))
+    text = header(run, [config_path, report_path] + list(ir_logs))
     text += "Feed points, one at every combination of the x and y listed:\n\n"
     text += table(["Rail", "Layer", "Points", "x (um)", "y (um)"], feed_rows(config_path, pins))
+    text += ("\nSign-off's power on the workload at TT (check ``power``) and static drop (check ``ir``), "
+             "each 128x64 macro at its Liberty power and the 256x128 at the specification's 4 mW:\n\n")
+    text += table(["Rail", "Power (mW)", "Current (mA)", "Worst drop (mV)", "Share of the limit",
+                   "Left for the chip (mV)", "Worst at"], signoff_power_rows(report_path))
     rows = []
     for path in ir_logs:
         figures = ir_figures(path)
@@ -207,7 +246,8 @@ def power_doc(run, config_path, ir_logs, lef_path):
             rows.append([basis, f"{figures['total'] * 1000:.1f}", f"{figures['macros'] * 1000:.1f}", f"``{rail}``",
                          f"{current:.1f}", f"{drop:.1f}", f"{100 * drop / figures['limit']:.0f}%",
                          f"{figures['limit'] - drop:.1f}"])
-    text += "\nStatic drop on the workload, with the kit's layer and via resistances:\n\n"
+    text += ("\nThe project's own check (``make ir-spec``, ``make ir-listed``) on the same workload, with the "
+             "kit's layer and via resistances:\n\n")
     text += table(["Macro power", "Total (mW)", "Macros (mW)", "Rail", "Current (mA)", "Worst drop (mV)",
                    "Share of limit", "Left for the chip (mV)"], rows)
     return text
@@ -244,13 +284,15 @@ def main():
     parser.add_argument("--clocks", nargs=3, required=True, help="clock_latency.tcl results at slow, typ and fast")
     parser.add_argument("--config", default="signoff/src_top.toml")
     parser.add_argument("--ir", nargs="+", required=True, help="logs of the IR check")
+    parser.add_argument("--signoff", required=True, help="report.json of the release's sign-off run")
     parser.add_argument("--out", default="doc")
     args = parser.parse_args()
 
     documents = {
         "integration_pins.rst": pins_doc(args.run, os.path.join(args.views, "src_top.lef")),
         "integration_clocks.rst": clocks_doc(args.run, args.clocks),
-        "integration_power.rst": power_doc(args.run, args.config, args.ir, os.path.join(args.views, "src_top.lef")),
+        "integration_power.rst": power_doc(args.run, args.config, args.ir, os.path.join(args.views, "src_top.lef"),
+                                          args.signoff),
         "integration_scan.rst": scan_doc(args.run, os.path.join(args.views, "src_top_scan_chains.txt")),
     }
     for name, text in documents.items():
