@@ -148,6 +148,13 @@ clock-tt-grt:
 	  { tail -n 20 build/clock_tt_grt.log; exit 1; }
 	grep -E "^CLOCK" build/clock_tt_grt.log
 
+# Least FF hold slack on paths from the inputs, with sign-off's parasitics (integration notes).
+input-hold:
+	HOLD_ODB=$(RESULTS)/6_final.odb HOLD_SPEF=build/signoff/src_top/parasitics/FF.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -threads 2 -exit scripts/input_hold.tcl > build/input_hold.log 2>&1 || \
+	  { tail -n 20 build/input_hold.log; exit 1; }
+	grep -E "^INHOLD|^worst slack" build/input_hold.log
+
 scan-shift-final:
 	SCAN_OUT=build/scan_final sh scripts/scan_shift.sh $(RESULTS)/6_final.odb $(CHAINS_CTS)
 

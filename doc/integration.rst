@@ -4,8 +4,8 @@ Integration notes
 ``src_top`` is one flat hard block on ASAP7 with its own clock trees, ten SRAM macros and a
 power grid that ends on M7 straps. It uses M1 to M7 and leaves no track over it to the chip.
 The ports and the register map are in the *Interface* document. Every figure below comes from
-run closure_4 (release 1.1), and the included tables are generated from its views
-(``make integration-tables``).
+run release_2 (release 1.2, commit bd75a71), and the included tables are generated from its views
+and its sign-off report (``make integration-tables``).
 
 Placement and pins
 ------------------
@@ -92,9 +92,10 @@ The budgets are counted from the mean arrival of the port's clock at the block's
 at the pin by the input delay after that arrival. An output is valid at the pin by the period
 less the output delay, and the chip's path from the pin to its own register must fit in the
 output delay. The minimum delays are 0 ps, so the chip's own hold paths must not be faster than
-the block's clock arrival. The block's own hold margin at its inputs is small: in run closure_4 the
-least is +7.5 ps at FF, into ``u_base_skid.out_data[27]`` from the ``base_data`` port (the
-project's endpoint timing with sign-off's parasitics), since the west-edge registers are clocked later than the reference register.
+the block's clock arrival. The block's own hold margin at its inputs is small: in run release_2 the
+least is +10.8 ps at FF, from ``hwdata[1]`` into ``u_ahb.interrupt_enable[1]``, and +13.9 ps on
+the west edge, from ``base_data[49]`` into ``u_base_skid.out_data[49]`` (``make input-hold``,
+with sign-off's parasitics).
 
 .. list-table::
    :header-rows: 1
@@ -146,17 +147,18 @@ Power
 The chip feeds each rail on the block's M7 straps at least every 30 um in x and y, at the
 points that the block's IR analysis uses. The block draws the current below from its feed
 points on the workload, and its worst static drop uses the share shown of the 21 mV limit (3%
-of 0.70 V). What is left is what the chip's own grid may add up to the feed points.
+of 0.70 V). What is left is what the chip's own grid may add up to the feed points. The first
+table is sign-off's ``power`` and ``ir`` of run release_2, and the chip should plan with it.
 
 .. include:: integration_power.rst
 
-The drop is computed from the instance power of the sign-off power analysis of run closure_4,
-with the specification's macro power (1.5 mW for each 128x64 macro and 4 mW for the 256x128
-macro) and, for the record, with the macros' own Liberty power. On the workload at TT the block
-draws 53.1 mW with the macros at their Liberty power (2.82 mW for each 128x64), about 76 mA a
-rail at 0.70 V, and 42.4 mW with the specification's figures. The chip should size its supply
-for the larger figure. Sign-off's own power and IR checks stop on the locked macro power of this
-release (a fault of the tool), so these figures come from the project's IR check (run closure_4).
+On the workload at TT the block draws 54.3 mW in sign-off, 77.6 mA a rail at 0.70 V, with each
+128x64 macro at its Liberty power (2.82 mW, above the specification's 1.5 mW) and the 256x128 at
+the specification's 4 mW; the worst drop, 2.20% on VDD and 2.16% on VSS, is at the 128x64 macro
+``u_bank_2.u_mem_1``. The second table is the project's own check on the same instance power:
+with the specification's macro power the block draws 42.4 mW and drops 1.44% and 1.64%, and with
+every macro at its Liberty power alone it agrees with sign-off within 0.02 points of drop. The
+chip should size its supply for sign-off's figure.
 
 Test
 ----
@@ -230,4 +232,5 @@ Estimates
 * The SRAMs are black boxes in the GDS. Their layout, and the DRC and LVS inside them, come
   from the memory supplier.
 * DRC in sign-off covers the tool's sample of windows, not the whole layout.
-* The static drop rests on the workload's instance power and the specification's macro power.
+* The power and static drop rest on the workload's instance power and on the macros' power from
+  the kit's Liberty views and the specification, not on a memory supplier's figures.

@@ -465,7 +465,7 @@ every macro and reach its M4 supply pins. M6 has horizontal pairs and M7 vertica
 0.544 um straps, the widest that the kit allows on those layers. The M6 pairs stand at a 10.8 um
 pitch and take 18.5 of 169 tracks (11% of M6), and the M7 pairs at a 6.4 um pitch take 18.5 of
 100 tracks (18.5% of M7), both under the 20% share that the grid may take. The signals need
-little of M7: global routing of run closure_4 used 0.6% of M7 and 11.0% of M6 (release_1: 0.5% and 10.7%). The chip feeds each
+little of M7: global routing of run release_2 used 0.6% of M7 and 10.9% of M6 (closure_4: 0.6% and 11.0%). The chip feeds each
 rail on the M7 straps every 30 um in x and y. The static drop limit is 3% of 0.70 V, 21 mV on
 each rail, with 1.5 mW for each 128x64 macro and 4 mW for the 256x128 macro.
 

@@ -135,3 +135,27 @@ gives them.
      - 11,173; 481,732 um of wire
      - 87,042
      - ``closure_4.rst``
+   * - closure_5
+     - 98da892 (limits), df38e65 (flow), db88b7c (RTL)
+     - ``make signoff`` from a clean clone, 8 threads, 84 min; the corrected macro power in the
+       sign-off limits, closure_4's flow
+     - as closure_4; sign-off +40.3
+     - 0
+     - sign-off +4.9 at FF
+     - 0
+     - 0 (router); sign-off drc passed on its sample
+     - 11,173; 481,732 um of wire (the same layout as closure_4)
+     - 87,042
+     - ``closure_5.rst``
+   * - release_2
+     - bd75a71 (flow), db88b7c (RTL)
+     - ``make signoff`` from a clean clone, 8 threads, 99 min; clock tree balancing step; views;
+       release 1.2, sign-off ``--release`` SIGNOFF PASS
+     - +28.5 (extracted), no ECO swap needed; sign-off +37.0
+     - 0
+     - sign-off +5.0 at FF (a scan path; the inputs +10.8 or more)
+     - 0
+     - 0 (router); sign-off drc passed on its sample
+     - 11,165; 481,797 um of wire
+     - 86,924
+     - ``release_2.rst``
