@@ -158,3 +158,20 @@ Views
    src_top_shift_typ.lib    234114       c98f8534dff5b1a6
 
 The release is signed off on this build: ``--release`` ended SIGNOFF PASS with nothing open.
+
+Repeat on the documented commit
+-------------------------------
+
+``make signoff`` in a clean clone of commit bed4ebd, the commit that records this run (the same
+RTL, constraints, flow and sign-off configuration as bd75a71, with ``runs/signoff.csv`` renewed
+above), at 8 threads: 86 minutes, exit 0. Its databases equal release_2's at every stage (the
+flow's SHA-1 of ``1_synth``, ``3_5_place_dp``, ``4_1_cts``, ``5_2_route``, ``5_route`` and
+``6_final``: e81b76167e54, 4134030cab8f, 7ba1d4fb33ad, a049de2cd185, 33c501963359,
+83e339b39437) but ``5_1_grt.odb``, whose bytes differ as between closure_4 and closure_5; the
+GDS files differ in their header's date. Its own sign-off run, with the renewed record, ended::
+
+   SIGNOFF PASS src_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+and every own check passed (clock-tt 23.6 ps).
+``signoff run signoff/src_top.toml --release`` on that build also ended SIGNOFF PASS (28 passed;
+not applicable: lock, frozen, antenna, rebuilt, levels, faults).
