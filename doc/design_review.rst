@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it. Findings
 R1 to R11 came from the review of the first plan, and S1 to S6 from a second review of the plan
-and requirements. Each row gives the failing case, its severity, the fix and the test or run
+and requirements. E1 to E5 came from working cases through the window-done change of release 1.3. Each row gives the failing case, its severity, the fix and the test or run
 that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -217,3 +217,47 @@ Each changed a flow script or the configuration.
      - After the tree, a last-level buffer whose port registers arrive more than 8 ps after their
        mean gets a twin that takes half its leaves (``flow/clock_balance.tcl``).
      - ``make clock-tt``, ``make clock-tt-grt``, ``runs/release_2.rst``
+   * - E1
+     - ``hrdata`` and ``irq`` are combinational from the registers, so the change alters output
+       cones (``hrdata[4]`` at ``ID`` and ``STATUS``, ``hrdata[2]`` at ``CTRL``, ``irq``) as well as
+       registers. An ECO that copies only the changed registers' cones leaves ``ID`` reading
+       0x5352_0105, and ``equiv`` and the netlist bench fail.
+     - high
+     - The cones brought in are those of every point that a first ``equiv`` of release 1.2's
+       layout against the patched synthesis leaves unproved (``make eco-points``): 18 new
+       registers and the outputs ``hrdata[2]``, ``hrdata[4]`` and ``irq``.
+     - sign-off ``equiv``, ``rtl`` and ``gatesim`` on the ECO configuration, ``runs/eco_1.rst``
+   * - E2
+     - "Other than the previous snapshot" is undefined across resets. After ``rst_n`` alone the
+       count restarts at 0, so a snapshot showing 0 after 5 would set bit 4 with no window coded.
+       After ``hresetn`` alone, a window that ended just before it is lost if the first snapshot
+       only records the count.
+     - medium
+     - The previous count is 0 while the core is in reset, so a core reset never sets bit 4, and
+       the first snapshot after ``hresetn`` sets no bit; software reads ``WINDOWS`` after it. The
+       interface document, section Registers, states both.
+     - ``window_done`` (each reset alone in mid-traffic), unit bench ``tb_window_wrap``
+   * - E3
+     - The 16-bit count wraps only after 65,536 windows, at least 50 million ``clk`` cycles, far
+       beyond the bench's time-outs in gate simulation and CI.
+     - medium
+     - The wrap is tested in a unit bench of the AHB slave that drives snapshots of 0xFFFE,
+       0xFFFF and 0x0000. The top bench does not reach it.
+     - unit bench ``tb_window_wrap`` (``make eco-unit``)
+   * - E4
+     - ``frozen`` counts a removed cell as changed but not a start cell resized or rewired in
+       place, and names under ``except`` that match no change fail. A repair that upsizes or
+       shifts a start cell breaks the goal of no cell moved.
+     - medium
+     - Only the removed cells stand under ``except``, with the reason. Start cells are locked and
+       marked dont_touch during the ECO, so repair only adds cells; the stage stops if a start
+       cell moved or changed its master, and the record gives ``cells_resized`` and
+       ``nets_rerouted``.
+     - sign-off ``frozen`` and ``goals``, ``runs/eco_1.rst``
+   * - E5
+     - The mutant draw over the whole design is nearly release 1.2's, so the new set, clear,
+       enable and ``irq`` terms may get no mutant at all.
+     - low
+     - The ECO configuration keeps every unchanged module (``mutants.keep``), so that the whole
+       draw lands in the patched slave, judged at the same rates.
+     - sign-off ``mutants`` on the ECO configuration

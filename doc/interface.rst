@@ -135,13 +135,15 @@ and ignore writes. A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]
    * - 0x000
      - ``ID``
      - RO
-     - 0x5352_0100 + ENGINES
-     - block identity, ``ENGINES`` in bits 3:0
+     - 0x5352_0110 + ENGINES
+     - block identity, ``ENGINES`` in bits 3:0, revision in bits 7:4 (1 from release 1.3, 0
+       before)
    * - 0x004
      - ``CTRL``
      - RW
      - 0
-     - bit 0 interrupt enable for base framing errors, bit 1 for enhancement framing errors
+     - bit 0 interrupt enable for base framing errors, bit 1 for enhancement framing errors,
+       bit 2 for window done (from release 1.3)
    * - 0x008
      - ``APPLY``
      - W, R
@@ -151,8 +153,9 @@ and ignore writes. A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]
      - ``STATUS``
      - RO, W1C
      - 0
-     - bit 0 base framing error, bit 1 enhancement framing error (both write 1 to clear),
-       bit 2 core reset since the last apply, bit 3 apply pending
+     - bit 0 base framing error, bit 1 enhancement framing error, bit 4 window done (from
+       release 1.3), each write 1 to clear; bit 2 core reset since the last apply, bit 3 apply
+       pending
    * - 0x010
      - ``WINDOWS``
      - RO
@@ -166,10 +169,23 @@ and ignore writes. A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]
      - shadow parameters of stream ``s`` (0 to 15): ``qp_base`` bits 5:0, ``qp_l1`` bits 13:8,
        ``qp_l2`` bits 21:16, other bits read 0
 
-A QP field written above 51 is stored as 51. ``irq`` is high while a framing error bit of
-``STATUS`` is set and enabled in ``CTRL``. A framing error bit is set when a status snapshot
-shows the port's error counter higher than the previous snapshot did. Snapshots repeat
-continuously, at least every 16 ``hclk`` cycles.
+A QP field written above 51 is stored as 51. ``irq`` is high while any of ``STATUS`` bits 0, 1
+and 4 is set and enabled by ``CTRL`` bits 0, 1 and 2. Snapshots repeat continuously, at least
+every 16 ``hclk`` cycles. A framing error bit is set when a status snapshot shows the port's
+error counter higher than the previous snapshot did. The window done bit is set when a snapshot
+shows a windows count other than the previous snapshot's, so software learns that windows have
+been coded without polling ``WINDOWS``. The 16-bit count wraps, and a snapshot that shows 0 after
+0xFFFF sets the bit like any other change.
+
+The previous counts are taken as 0 while the core is in reset, because the core's counters
+restart from 0. A core reset therefore never sets a ``STATUS`` bit by itself, and the first
+window coded after it does. The first snapshot after ``hresetn`` only records the counts and sets
+no bit, so software reads ``WINDOWS`` after an ``hresetn`` to learn what was coded meanwhile.
+When a write of 1 to a write-1-to-clear bit meets a snapshot that sets the bit in the same
+``hclk`` cycle, the bit stays set.
+
+Releases 1.0 to 1.2 have no window done bit: ``STATUS`` bit 4 and ``CTRL`` bit 2 read 0 there,
+and ``ID`` reads 0x5352_0100 + ENGINES.
 
 Parameter apply
 ---------------

@@ -1,9 +1,9 @@
 #!/bin/sh
 # Latency probe (accept to queue write) on the sustained workload, with Verilator.
 set -e
-out=build/latency
+out=${PROBE_OUT:-build}/latency
 mkdir -p $out
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+files=$(python3 -c 'import json; print(" ".join(json.load(open("'${DESIGN_JSON:-design.json}'"))["files"]))')
 
 verilator --binary --timing $VERILATOR_EXTRA -Wno-fatal -Wno-lint -Wno-style --top-module latency_tb -Mdir $out/obj \
   $files sim/fakeram7_128x64.sv sim/fakeram_256x128.sv \

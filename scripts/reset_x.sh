@@ -1,9 +1,9 @@
 #!/bin/sh
 # Four-state reset check: Yosys elaborates the RTL, Icarus simulates it from all-X.
 set -e
-out=build/reset_x
+out=${PROBE_OUT:-build}/reset_x
 mkdir -p $out
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+files=$(python3 -c 'import json; print(" ".join(json.load(open("'${DESIGN_JSON:-design.json}'"))["files"]))')
 
 yosys -q -l $out/yosys.log -p "read_slang $files sim/fakeram7_128x64.sv sim/fakeram_256x128.sv tests/reset_x/icg_model.sv --top src_top; hierarchy -top src_top; proc; flatten; bwmuxmap; opt_clean; write_verilog -noattr $out/src_top_elab.v"
 
