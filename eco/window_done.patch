@@ -142,7 +142,29 @@ model, as a patch for 'patch -p1' in a copy of the tree (make eco-src). Made wit
        ahb_completed++;
        data_valid = 1'b0;
        -> ahb_done;
-@@ -873,12 +883,12 @@
+@@ -613,6 +623,21 @@
+     if (wrong != "") fail($sformatf("%s: expected %h, read%s", what, value, wrong));
+   endtask
+ 
++  task automatic expect_qp_values(input logic [31:0] values [16], input string what);
++    logic [31:0] data;
++    string wrong;
++    wrong = "";
++    @(negedge hclk);
++    ahb_results.delete();
++    for (int s = 0; s < 16; s++) ahb_push(1'b0, REG_QP + 12'(4 * s), '0);
++    ahb_wait();
++    for (int s = 0; s < 16; s++) begin
++      data = ahb_results.pop_front();
++      if (data != values[s]) wrong = {wrong, $sformatf(" QP[%0d]=%h not %h", s, data, values[s])};
++    end
++    if (wrong != "") fail($sformatf("%s: read%s", what, wrong));
++  endtask
++
+   function automatic logic [31:0] clipped_qp(input logic [31:0] value);
+     logic [5:0] field [3];
+     field[0] = value[5:0];
+@@ -873,12 +898,12 @@
  
      // AHB reset alone in mid-traffic
      fresh_core(0, "before the AHB reset");
@@ -157,7 +179,7 @@ model, as a patch for 'patch -p1' in a copy of the tree (make eco-src). Made wit
      expect_register(REG_APPLY, 32'h1, 32'd0, "APPLY after the AHB reset");
      expect_all_qp(QP_RESET, "QP after the AHB reset");
      stream_wait(pass_count, "case across the AHB reset");
-@@ -915,7 +925,7 @@
+@@ -915,7 +940,7 @@
      for (int i = 0; i < operations; i++) begin
        case ($urandom_range(3))
          0: ahb_write(REG_QP + 12'(4 * $urandom_range(15)), $urandom());
@@ -166,7 +188,7 @@ model, as a patch for 'patch -p1' in a copy of the tree (make eco-src). Made wit
          2: ahb_read(12'(4 * $urandom_range(31)), data);
          default: repeat ($urandom_range(20)) @(posedge hclk);
        endcase
-@@ -968,7 +978,7 @@
+@@ -968,7 +993,7 @@
  
        // An apply still pending at the reset may clear the core reset bit when it completes.
        if (kind == 0 && !late_apply) expect_register(REG_STATUS, 32'h4, 32'h4, "STATUS core reset bit after rst_n");
@@ -175,7 +197,7 @@ model, as a patch for 'patch -p1' in a copy of the tree (make eco-src). Made wit
        apply_set(0, "new apply after a minimum-length reset");
        if (kind == 0) expect_register(REG_STATUS, 32'h4, 32'h0, "STATUS core reset bit after an apply");
        if (kind == 1) begin
-@@ -1097,7 +1107,7 @@
+@@ -1097,7 +1122,7 @@
        @(negedge hclk);
        ahb_results.delete();
        if (i == 1) ahb_push(1'b0, REG_ID, '0);
@@ -184,7 +206,7 @@ model, as a patch for 'patch -p1' in a copy of the tree (make eco-src). Made wit
        ahb_push(1'b1, REG_QP + 12'(4 * (i + 3)), 32'h0021_2223 + 32'(i));
        ahb_push(1'b0, REG_CTRL, '0);
        ahb_push(1'b0, REG_QP + 12'(4 * (i + 3)), '0);
-@@ -1107,10 +1117,11 @@
+@@ -1107,10 +1132,11 @@
        ahb_wait();
        if (i == 1) begin
          data = ahb_results.pop_front();
@@ -198,7 +220,7 @@ model, as a patch for 'patch -p1' in a copy of the tree (make eco-src). Made wit
        data = ahb_results.pop_front();
        if (data != 32'h0021_2223 + 32'(i)) fail($sformatf("QP written right after hresetn reads %h", data));
      end
-@@ -1311,7 +1322,7 @@
+@@ -1311,7 +1337,7 @@
      if (irq_seen) fail("irq rose with CTRL clear");
      repeat (48) @(posedge hclk);
      expect_register(REG_WINDOWS, '1, {8'(enh_errors), 8'(base_errors), 16'(window_count)}, "WINDOWS after the case");
@@ -207,7 +229,7 @@ model, as a patch for 'patch -p1' in a copy of the tree (make eco-src). Made wit
      if (irq) fail("irq high with CTRL clear");
  
      // Interrupt enables and write-one-to-clear
-@@ -1334,7 +1345,7 @@
+@@ -1334,7 +1360,7 @@
      repeat (2) @(posedge hclk);
      if (irq) fail("irq high after both error bits were cleared");
      repeat (48) @(posedge hclk);
@@ -216,7 +238,51 @@ model, as a patch for 'patch -p1' in a copy of the tree (make eco-src). Made wit
      expect_register(REG_CTRL, 32'h3, 32'h3, "CTRL read-back");
  
      // After a core reset the counters restart, and enabled errors raise irq during traffic.
-@@ -1414,20 +1425,24 @@
+@@ -1359,6 +1385,33 @@
+     ahb_write(REG_STATUS, 32'd3);
+     expect_register(REG_STATUS, 32'h3, 32'h0, "STATUS after clearing both bits");
+     if (irq) fail("irq high after STATUS was cleared");
++
++    // Counts of 200 with a slower AHB clock
++    // At 2.8 ns the AHB clock edges drift against the core clock's, so the spacing of the
++    // snapshots varies. Wrong last flags on further beats raise both counts to 200, which sets
++    // their two top bits.
++    hclk_period = 2.8;
++    for (int i = 0; i < base_count && base_errors < 200; i++) begin
++      if (i % WINDOW_BEATS != WINDOW_BEATS - 1 && !base_mem[i][64]) begin
++        base_mem[i][64] = 1'b1;
++        base_errors++;
++      end
++    end
++    for (int i = 0; i < enh_count && enh_errors < 200; i++) begin
++      if (i % WINDOW_BEATS != WINDOW_BEATS - 1 && !enh_mem[i][64]) begin
++        enh_mem[i][64] = 1'b1;
++        enh_errors++;
++      end
++    end
++    fresh_core(0, "framing parameters with the slower AHB clock");
++    run_case(1'b1, 1'b0, "framing case with counts of 200");
++    repeat (48) @(posedge hclk);
++    expect_register(REG_WINDOWS, '1, {8'(enh_errors), 8'(base_errors), 16'(window_count)}, "WINDOWS with counts of 200");
++    expect_register(REG_STATUS, 32'h3, 32'h3, "STATUS after the run with counts of 200");
++    ahb_write(REG_STATUS, 32'd3);
++    repeat (64) @(posedge hclk);
++    expect_register(REG_STATUS, 32'h3, 32'h0, "STATUS framing bits stay clear while counts of 200 hold");
++    if (irq) fail("irq high while counts of 200 hold");
+   endtask
+ 
+   // REGISTERS AND INITIAL CONTEXTS
+@@ -1366,7 +1419,9 @@
+     logic [31:0] data;
+     logic [31:0] first_qp;
+     logic [31:0] last_qp;
++    logic [31:0] qp_expected [16];
+     int unmapped [8] = '{'h014, 'h018, 'h020, 'h03C, 'h080, 'h0C0, 'h400, 'hFFC};
++    int apply_neighbours [7] = '{'h018, 'h028, 'h088, 'h108, 'h208, 'h408, 'h808};
+     watchdog_cycles = 150000;
+     load_case("init", 1'b0);
+     power_on();
+@@ -1414,22 +1469,80 @@
      @(negedge hclk);
      ahb_push_raw({1'b1, 1'b1, 2'b11, 1'b1, 3'd0, REG_QP + 12'h017, 32'h0011_2233});
      ahb_push_raw({1'b1, 1'b1, 2'b10, 1'b0, 3'd1, REG_ID + 12'h002, 32'h0});
@@ -248,8 +314,87 @@ model, as a patch for 'patch -p1' in a copy of the tree (make eco-src). Made wit
 +    expect_register(REG_CTRL, '1, 32'h1, "CTRL read-back");
      if (irq) fail("irq high without a framing error");
  
++    // Read data phases stretched by hready
++    // hready low in the data phase of a read is a wait state from elsewhere on the bus, and the
++    // read completes in the next cycle with hready high, so only the second sample counts.
++    @(negedge hclk);
++    ahb_results.delete();
++    ahb_push(1'b0, REG_ID, '0);
++    ahb_push_raw({1'b0, 1'b0, 2'b00, 1'b0, 3'd2, 12'h000, 32'h0});
++    ahb_push(1'b0, REG_CTRL, '0);
++    ahb_push_raw({1'b0, 1'b0, 2'b00, 1'b0, 3'd2, 12'h000, 32'h0});
++    ahb_wait();
++    void'(ahb_results.pop_front());
++    data = ahb_results.pop_front();
++    if (data != ID_BASE + 32'(engines)) fail($sformatf("ID read with a wait state gives %h", data));
++    void'(ahb_results.pop_front());
++    data = ahb_results.pop_front();
++    if (data != 32'h1) fail($sformatf("CTRL read with a wait state gives %h", data));
++
++    // QP fields around the limit
++    for (int value = 44; value < 64; value++) begin
++      data = {10'd0, 6'(value), 2'd0, 6'(value), 2'd0, 6'(value)};
++      ahb_write(REG_QP + 12'h018, data);
++      expect_register(REG_QP + 12'h018, '1, clipped_qp(data), $sformatf("QP written with fields of %0d", value));
++    end
++
++    // Each QP write leaves the other streams
++    for (int s = 0; s < 16; s++) ahb_read(REG_QP + 12'(4 * s), qp_expected[s]);
++    for (int s = 15; s >= 0; s--) begin
++      qp_expected[s] = {10'd0, 6'(20 + s), 2'd0, 6'(4 + s), 2'd0, 6'(3 * s)};
++      ahb_write(REG_QP + 12'(4 * s), qp_expected[s]);
++      expect_qp_values(qp_expected, $sformatf("QP after a write to QP %0d", s));
++    end
++
++    // APPLY written with bit 0 clear
++    for (int i = 0; i < 2; i++) begin
++      data = i == 0 ? 32'hFFFF_FFFE : 32'h0;
++      @(negedge hclk);
++      ahb_results.delete();
++      ahb_push(1'b1, REG_APPLY, data);
++      ahb_push(1'b0, REG_APPLY, '0);
++      ahb_push(1'b0, REG_STATUS, '0);
++      ahb_wait();
++      if (ahb_results[0][0]) fail($sformatf("APPLY reads pending after a write of %h", data));
++      if (ahb_results[1][3]) fail($sformatf("STATUS bit 3 set after a write of %h to APPLY", data));
++    end
++
++    // Writes elsewhere leave the QP registers
++    ahb_write(REG_CTRL, 32'h3);
++    ahb_write(REG_STATUS, 32'h0);
++    ahb_write(REG_ID, '1);
++    ahb_write(REG_WINDOWS, '1);
++    for (int i = 0; i < 8; i++) ahb_write(12'(unmapped[i]), '1);
++    expect_qp_values(qp_expected, "QP after writes to the other registers");
++    expect_register(REG_CTRL, '1, 32'h3, "CTRL after writes to the other registers");
++
      // Pending and core reset bits
-@@ -1455,12 +1470,229 @@
+     write_shadow(0);
+     @(negedge hclk);
+@@ -1444,6 +1557,22 @@
+     if (!data[3]) fail("STATUS bit 3 does not show the pending apply");
+     wait_apply_idle("apply of the init case parameters");
+     expect_register(REG_STATUS, 32'hF, 32'h0, "STATUS after an apply");
++
++    // Unmapped addresses one bit away from APPLY, read while an apply is pending
++    @(negedge hclk);
++    ahb_results.delete();
++    ahb_push(1'b1, REG_APPLY, 32'd1);
++    for (int i = 0; i < 7; i++) ahb_push(1'b0, 12'(apply_neighbours[i]), '0);
++    ahb_push(1'b0, REG_APPLY, '0);
++    ahb_wait();
++    for (int i = 0; i < 7; i++) begin
++      data = ahb_results.pop_front();
++      if (data != 32'h0)
++        fail($sformatf("unmapped address 0x%03h reads %h while an apply is pending", apply_neighbours[i], data));
++    end
++    data = ahb_results.pop_front();
++    if (!data[0]) fail("APPLY no longer reads pending after the reads of the unmapped addresses");
++    wait_apply_idle("apply with reads of unmapped addresses");
+     core_reset(20, 0.5, 0.5);
+     repeat (40) @(posedge hclk);
+     expect_register(REG_STATUS, 32'hF, 32'h4, "STATUS after a core reset");
+@@ -1455,12 +1584,229 @@
      run_case(1'b1, 1'b0, "init case");
      repeat (48) @(posedge hclk);
      expect_register(REG_WINDOWS, '1, 32'(window_count), "WINDOWS after the init case");
@@ -480,7 +625,7 @@ model, as a patch for 'patch -p1' in a copy of the tree (make eco-src). Made wit
    // MAIN
    initial begin
      int seed;
-@@ -1483,6 +1715,7 @@
+@@ -1483,6 +1829,7 @@
        "apply_boundary": test_apply_boundary();
        "framing": test_framing();
        "registers": test_registers();
