@@ -7,6 +7,23 @@ The ports and the register map are in the *Interface* document. Every figure bel
 run release_2 (release 1.2, commit bd75a71), and the included tables are generated from its views
 and its sign-off report (``make integration-tables``).
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 adds a window-done interrupt to release 1.2 as a functional ECO on its final layout.
+The outline, pins, pin order and every cell of release 1.2 stay in place, so a chip that planned
+with release 1.2 keeps its floorplan, grid and pin connections. For the chip this changes:
+
+* the register map: ``STATUS`` bit 4 (window done, write 1 to clear), ``CTRL`` bit 2 (its
+  interrupt enable) and ``ID``, which reads 0x5352_0115 (bits 7:4 read 1). The *Interface*
+  document, section Registers, gives the rules;
+* ``irq``, which is now high while any of ``STATUS`` bits 0, 1 and 4 is set and enabled. It
+  stays a level from ``hclk`` registers through logic, within the AHB output budget;
+* scan chain 15 on ``hclk``, which grows from 648 to 666 flip-flops. The 18 new flip-flops
+  follow the old end of the chain, so positions 1 to 648 are as before and the other chains are
+  unchanged;
+* the timing views, netlists and parasitics, which are written again from the ECO's database.
+
 Placement and pins
 ------------------
 

@@ -159,3 +159,16 @@ gives them.
      - 11,165; 481,797 um of wire
      - 86,924
      - ``release_2.rst``
+   * - eco_1
+     - 32c9234 (ECO stages) on release_2's database
+     - release 1.3 ECO stages to GDS in the project's folder, 8 threads, 26 min; sign-off of the
+       ECO configuration: every check but ``mutants`` (24 of 30 before the bench's new checks)
+       and ``record``
+     - sign-off +36.8
+     - 0
+     - sign-off +6.2 at FF
+     - 0
+     - 0 (router); sign-off drc passed on its sample
+     - 11,185; 483,273 um of wire
+     - 87,107 (234 added, 51 removed, 0 moved)
+     - ``eco_1.rst``
