@@ -58,7 +58,9 @@ Trials and fixes
   reached: reads of unmapped addresses next to ``APPLY``, the ``QP`` clamp at 51, writes of one
   ``QP`` register, ``APPLY`` written with bit 0 clear, a read stretched by ``hready``, and the
   enhancement error count past 64 with snapshots an odd number of cycles apart. The bench gained
-  checks of each (runs ``registers`` and ``framing``), and the next draw was caught whole.
+  checks of each (runs ``registers`` and ``framing``, commit b78d1ac). ``signoff run
+  --only design,bench,coverage,mutants,gatesim`` on that bench, on this build: 30 of 30 and
+  20 of 20 caught, coverage 99.3% of lines and 99.0% of branches, gate runs passed.
 
 Results
 -------
