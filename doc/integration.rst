@@ -4,8 +4,8 @@ Integration notes
 ``src_top`` is one flat hard block on ASAP7 with its own clock trees, ten SRAM macros and a
 power grid that ends on M7 straps. It uses M1 to M7 and leaves no track over it to the chip.
 The ports and the register map are in the *Interface* document. Every figure below comes from
-run release_2 (release 1.2, commit bd75a71), and the included tables are generated from its views
-and its sign-off report (``make integration-tables``).
+run release_3 (release 1.3, the ECO's database), and the included tables are generated from its
+views and its sign-off report (``make integration-tables``).
 
 Changes in release 1.3
 ----------------------
@@ -109,10 +109,10 @@ The budgets are counted from the mean arrival of the port's clock at the block's
 at the pin by the input delay after that arrival. An output is valid at the pin by the period
 less the output delay, and the chip's path from the pin to its own register must fit in the
 output delay. The minimum delays are 0 ps, so the chip's own hold paths must not be faster than
-the block's clock arrival. The block's own hold margin at its inputs is small: in run release_2 the
-least is +10.8 ps at FF, from ``hwdata[1]`` into ``u_ahb.interrupt_enable[1]``, and +13.9 ps on
-the west edge, from ``base_data[49]`` into ``u_base_skid.out_data[49]`` (``make input-hold``,
-with sign-off's parasitics).
+the block's clock arrival. The block's own hold margin at its inputs is small: in run release_3
+the least is +8.6 ps at FF, from ``hwdata[1]`` into ``u_ahb.interrupt_enable[1]`` (+10.8 ps in
+release 1.2; the change was not traced), and +13.9 ps on the west edge, from ``base_data[49]``
+into ``u_base_skid.out_data[49]`` (``make input-hold``, with sign-off's parasitics).
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +165,7 @@ The chip feeds each rail on the block's M7 straps at least every 30 um in x and 
 points that the block's IR analysis uses. The block draws the current below from its feed
 points on the workload, and its worst static drop uses the share shown of the 21 mV limit (3%
 of 0.70 V). What is left is what the chip's own grid may add up to the feed points. The first
-table is sign-off's ``power`` and ``ir`` of run release_2, and the chip should plan with it.
+table is sign-off's ``power`` and ``ir`` of run release_3, and the chip should plan with it.
 
 .. include:: integration_power.rst
 

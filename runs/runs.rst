@@ -172,3 +172,16 @@ gives them.
      - 11,185; 483,273 um of wire
      - 87,107 (234 added, 51 removed, 0 moved)
      - ``eco_1.rst``
+   * - release_3
+     - 32c9234 (flow and ECO stages); sign-off with the bench of ba12af8
+     - ``make signoff`` from a clean clone, 8 threads: release 1.2 in 68 min (same ``6_final`` as
+       release_2), the ECO in 25 min (same databases as eco_1); release 1.3, ECO sign-off
+       ``--release`` SIGNOFF PASS
+     - sign-off +36.8
+     - 0
+     - sign-off +6.2 at FF (the inputs +8.6 or more)
+     - 0
+     - 0 (router); sign-off drc passed on its sample
+     - 11,185; 483,273 um of wire
+     - 87,107
+     - ``release_3.rst``
