@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it. Findings
 R1 to R11 came from the review of the first plan, and S1 to S6 from a second review of the plan
-and requirements. E1 to E5 came from working cases through the window-done change of release 1.3, and P1 to P5 from the power plan of release 1.4. Each row gives the failing case, its severity, the fix and the test or run
+and requirements. E1 to E5 came from working cases through the window-done change of release 1.3, P1 to P5 from the power plan of release 1.4, and SC1 to SC5 from the spare-cell plan of release 1.5. Each row gives the failing case, its severity, the fix and the test or run
 that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -304,3 +304,41 @@ Each changed a flow script or the configuration.
        sign-off's classes, which round to the same figures), and each figure in the README names
        its run.
      - ``runs/power_1.rst``, README
+   * - SC1
+     - Spare flops with their clock pins tied to the cluster's TIELO are about 96 unclocked
+       register pins. The timing setup check reports each one, so ``signoff run --early`` in CI and
+       ``constrained`` in sign-off fail in both modes.
+     - high
+     - The spare flops' clock pins are on their unit's clock port from insertion, with no
+       dont_touch, and the tree builder puts them on ungated leaves.
+     - ``make early`` on the first placed database with spares, the spare check's clock item
+   * - SC2
+     - Spare flops of the type that synthesis maps the registers to are not scan flops. The scan
+       swap runs before the spares exist, so a fix that used one would add a register that no
+       metal change can chain, and full scan would be lost.
+     - medium
+     - The spare flops take the master of the chained flops (SDFHx1), with SI and SE tied.
+     - The spare check compares each spare flop's master with the chained flops'
+   * - SC3
+     - A fix that wires a spare flop's clock by hand to the nearest leaf may take a gated leaf
+       (some gates open in under 10% of cycles) or a ``clk`` leaf for ``hclk`` logic at
+       ``u_ahb``, with its arrival unbalanced.
+     - medium
+     - As SC1. The tree builder clocks the spares from ungated leaves of their unit's clock.
+     - The spare check's clock item on the final database
+   * - SC4
+     - Hold at FF closes at +4.6 ps with 5,171 hold buffers, and the flow's last hold repair swaps
+       thresholds, which a metal-only fix may not do. A cluster without delay cells has no means
+       to mend a hold miss on a new path.
+     - medium
+     - Each cluster holds 2 delay cells of the hold repair's buffer type and 6 inverters. A
+       metal-only fix skips every step that adds, moves, resizes or swaps a cell.
+     - The spare check's contents item, which compares the delay cells' master with the hold
+       buffers'
+   * - SC5
+     - On a 30 um grid a cell at the corner of four grid cells is about 28.5 um from every
+       cluster in x plus y, so an aim of 25 um along the wires cannot be met.
+     - low
+     - The aim is 30 um along the wires on a grid of about 30 um, and the check reports the
+       farthest standard cell.
+     - The spare check's distance item

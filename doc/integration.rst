@@ -211,6 +211,69 @@ by clock leaf after the clock tree was built.
 
 .. include:: integration_scan.rst
 
+Spare cells
+-----------
+
+From release 1.5 the block carries 48 clusters of spare cells, so that a fix found after
+release can be made in M1 to M7 and their vias alone. Each cluster holds 27 LVT cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Master
+     - Cells
+   * - ``sdff``
+     - SDFHx1_ASAP7_75t_L, the chained flops' scan flip-flop
+     - 2
+   * - ``nand2``, ``nor2``
+     - NAND2x1_ASAP7_75t_L, NOR2x1_ASAP7_75t_L
+     - 4 each
+   * - ``aoi22``, ``oai22``
+     - AOI22x1_ASAP7_75t_L, OAI22x1_ASAP7_75t_L
+     - 2 each
+   * - ``xnor2``
+     - XNOR2x2_ASAP7_75t_L
+     - 2
+   * - ``inv``
+     - INVx2_ASAP7_75t_L
+     - 6
+   * - ``buf``
+     - BUFx4_ASAP7_75t_L
+     - 2
+   * - ``dly``
+     - BUFx2_ASAP7_75t_L, the hold buffers' master
+     - 2
+   * - ``tielo``
+     - TIELOx1_ASAP7_75t_L
+     - 1
+
+A spare is named ``spare_<cluster>_<function>_<n>``, with n from 0, and its cluster's tie net
+``spare_<cluster>_lo``. The clusters ``g00`` to ``g74`` sit at the centres of an 8 by 5 grid
+over the core, column first from the south-west, and ``ahb0``, ``ahb1``, ``seq0``, ``seq1``,
+``packer0``, ``packer1``, ``ctx0`` and ``ctx1`` at the cell centroids of the control units.
+Every data input, the flops' D, SI and SE included, is on the tie net, and every output is
+open. The flops of ``ahb0`` and ``ahb1`` are clocked by ``hclk`` and the others by ``clk``, each
+from an ungated register leaf of the tree. No spare is in a scan chain, and the chain report
+does not list them. Every spare but the flops is dont_touch in the database.
+
+.. include:: integration_spares.rst
+
+A metal-only fix on this layout:
+
+* cuts the inputs that it uses from the tie net and wires them to the function, and drives the
+  changed logic from the spare's output;
+* puts a used flip-flop into scan by wiring SE to ``scan_en`` and splicing its SI and output
+  into the nearest chain, which the chain report then shows;
+* forces a clock gate whose enable must change open through a spare NOR2 and inverter on its
+  enable, since there is no spare clock gate;
+* mends a hold miss on a new path with the delay cells and inverters of the nearest cluster;
+* routes the changed nets and redoes the metal fill.
+
+Such a fix skips every step that adds, moves, resizes or swaps a cell, the flow's threshold
+swaps included, so the base layers stay as they are. Sign-off's ``frozen`` check with
+``base_layers`` kept, against this release's final database, confirms it.
+
 Hand-off views
 --------------
 

@@ -601,3 +601,63 @@ the port registers' clock arrivals and gives each last-level buffer whose port r
 more than 8 ps after their mean (at the slow corner) a twin that takes half of its leaves
 (``flow/clock_balance.tcl``). ``make clock-tt-grt`` reads the same figures as ``make clock-tt`` on
 the globally routed database, before detailed routing.
+
+Spare cells
+-----------
+
+From release 1.5 the block carries spare cells, so that a fix found late can be made in M1 to M7
+and their vias alone, with every cell and fill cell where it was. The spares are grouped in 48
+clusters of 27 LVT cells each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 40
+
+   * - Function
+     - Cells
+     - Master
+   * - scan flip-flop
+     - 2
+     - the chained flops' master, SDFHx1
+   * - NAND2, NOR2
+     - 4 each
+     - the smallest usable cell, x1
+   * - AOI22, OAI22
+     - 2 each
+     - the smallest usable cell, x1
+   * - XNOR2
+     - 2
+     - the smallest usable cell, XNOR2x2
+   * - inverter
+     - 6
+     - INVx2
+   * - buffer
+     - 2
+     - BUFx4
+   * - delay cell
+     - 2
+     - the smallest usable buffer, BUFx2, which the hold repair inserts
+   * - TIELO
+     - 1
+     - TIELOx1
+
+The masters are found by matching Liberty functions among the cells that the flow may use. A
+cluster is about 3.1 um2, and the 1,296 spares take about 148 um2. One TIELO ties every data
+input of its cluster, the flops' D, SI and SE included, and every output is left open. The flops
+are clocked from the start by their unit's clock (``hclk`` for the two clusters at ``u_ahb``,
+``clk`` for the others), so the tree builder gives them ungated leaves and the timing checks see
+clocked registers. They are in no scan chain. There is no spare clock gate: a gate whose enable
+must change is forced open through a spare NOR2 and inverter on its enable.
+
+Forty clusters sit at the centres of an 8 by 5 grid over the core (cells of about 28.6 by 28.2
+um), and two more at the cell centroid of each of ``u_ahb``, ``u_seq``, ``u_packer`` and
+``u_ctx_store``. A point on a macro or its halo moves to the nearest place on free rows. A cell
+at the corner of four grid cells is about 28.4 um from each centre along the wires, and the
+clusters pushed off the macros leave the cells between two SRAMs a little farther, so the aim is
+that every standard cell lies within 30 um of a cluster's centre in x plus y.
+
+``flow/spares.tcl`` inserts them after the resizer and before detailed placement, which
+legalizes them among the logic. Every spare but the flops, and every tie net, is dont_touch, so
+no repair, resizing or threshold swap changes them. The flops are left free of it, since a
+dont_touch flop would stop the tree builder, and nothing else reaches them, because they are on
+no timing path.

@@ -69,6 +69,8 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+# Spare-cell clusters go in after the resizer and ahead of detailed placement.
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
