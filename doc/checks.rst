@@ -1,0 +1,261 @@
+Project checks
+==============
+
+``signoff`` judges the block against its limits. The checks below cover what it does not
+measure, and the last column of the table gives the bad input on which each was seen to fail.
+``make ci`` runs the checks that need no final layout. ``make signoff`` runs the checks of the
+final layout after sign-off (GDS layers, clock at TT, scan shift, IR drop, floorplan, SLVT share
+and the probes). The power, mutant, view and input-hold checks are run by hand on a build.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it checks
+     - Target
+     - Seen failing on
+   * - ``scripts/latency_probe.sh``
+     - latency from accept to queue write, 10 cycles (review item R11)
+     - ``make probes``
+     - a deliberately broken input, once, not recorded
+   * - ``scripts/reset_x.sh``
+     - no control output unknown after reset, in Icarus on the RTL as Yosys elaborates it
+     - ``make probes``
+     - an RTL copy whose interrupt enable and framing error bits lose their resets
+   * - ``scripts/check_floorplan.tcl``
+     - the die held to the outline of release 1.2, utilization at most 48.5%, keep-outs, pin
+       sides, macro orientation, scan chains and layers
+     - ``make check-floorplan``
+     - the floorplan of run full_2, whose die is 1.584:1 (record closure_1), and a held outline
+       0.07 um taller than the die
+   * - ``scripts/check_vt.py``
+     - SLVT share
+     - ``make check-vt``
+     - a deliberately broken input, once, not recorded
+   * - ``scripts/scan_shift.sh``
+     - shifts patterns through all 16 chains, then reads the output of each flip-flop by name
+       and compares the order with the chain report
+     - ``make scan-shift``, ``make scan-shift-final``
+     - a chain report with 20 flops of chain 0 reversed, 18 mismatches (``make
+       scan-shift-bad``)
+   * - ``scripts/check_gds_layers.py``
+     - counts the shapes of the GDS on each layer of the kit's stack and fails on any above M7
+     - ``make check-gds-layers``, its test in ``make unit``
+     - small layouts with a shape on V7, M8 or M9, or none on M1 (``tests/gds_layers``)
+   * - ``scripts/ir_spec_power.sh``
+     - static IR drop with the specified macro power or the listed power, the kit's layer and
+       via resistances, at sign-off's feed points
+     - ``make ir-spec``, ``make ir-listed``
+     - macro power ten times higher, a missing database, an empty power file, and a database
+       without its 256x128 macro (``make ir-spec-bad``)
+   * - ``tests/bank_rw``
+     - bound into each bank for all bench runs. No macro is read in the cycle of its write,
+       and the read-data register keeps its word.
+     - ``make unit``, ``make rand-reset``
+     - an RTL copy whose pass 1 writes back into the bank it reads (``make bank-rw-bad``)
+   * - ``tests/bank_rw/run_bench.sh`` with ``RESET_INIT=random``
+     - all bench runs with ``+verilator+rand+reset+2``, Verilator seeds 1 and 42, with the
+       bank checks bound in
+     - ``make rand-reset``
+     - a copy whose ``src_seq`` checks start at once as in release 1.3, 24 of 24 runs failing
+       on the assertion (``make rand-reset-bad``)
+   * - ``scripts/power_estimate.tcl``, ``scripts/power_groups.py``
+     - workload power of a database before routing, and its split by class, unit and register
+       group on a sign-off report
+     - ``make power-stage``, ``make power-groups``
+     - a missing activity file, an activity file that annotates no pin, an empty power table
+   * - ``tests/mutants``
+     - SymbiYosys proofs that two surviving mutants are equivalent where the bench can observe
+       them
+     - ``make mutant-proofs``
+     - each proof has a task without the stimulus rule, which must find the difference
+   * - ``scripts/views_manifest.py``, ``scripts/write_views.tcl``
+     - each required view present and not empty, the LEF covering M1 to M7 with obstructions
+     - ``make views``
+     - an empty view folder, an empty LEF, a LEF without its full obstructions
+   * - ``scripts/clock_tt.tcl``
+     - insertion delay and skew of the port registers at TT against the aim of 300 ps and
+       30 ps in the specification, from extraction or from the global route
+     - ``make clock-tt``, ``make clock-tt-grt``
+     - a missing parasitics file
+   * - ``scripts/views_tables.py``
+     - the tables of the integration notes from the views and the release's sign-off report.
+       It stops unless ``power`` and ``ir`` passed and each of their items reads.
+     - ``make integration-tables``, its test in ``make unit``
+     - the report of closure_4, whose ``power`` and ``ir`` were open, and the report shapes of
+       ``tests/views_tables``
+   * - ``scripts/input_hold.tcl``
+     - least FF hold slack on paths from the inputs with sign-off's parasitics, for the
+       integration notes
+     - ``make input-hold``
+     - a missing database
+
+Continuous integration
+----------------------
+
+``make ci`` runs two groups side by side (``scripts/ci.sh``). The checks without layout are:
+
+* the model's self-tests and a check that the committed cases are current (``model-test``)
+* ``signoff run signoff/src_top.toml --only lock,design,bench,coverage,mutants``, which runs the
+  bench, line and branch coverage at 90% and the mutants (``bench``)
+* the latency probe and the four-state reset simulation (``probes``)
+* the unit benches, the bank checks and the tests of the GDS layer check and the table
+  generator (``unit``)
+* all bench runs with random initial values (``rand-reset``)
+
+The flow runs through placement (``place``). It stops on an unconstrained endpoint, an SDC
+query that matches nothing, an illegal macro or an unconnected supply pin. The floorplan and
+scan check, the SLVT share, the scan shift simulation on the placed netlist and ``signoff run
+--early`` on the placed database follow it.
+
+The aim is 20 minutes. Each run below started from a clean clone with ``NUM_CORES=4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Machine shared with
+     - Minutes
+     - Passed
+   * - 2d6d3c7
+     - nothing recorded
+     - 18
+     - 9 of 9
+   * - fb317af
+     - the release run of 1.0
+     - 29
+     - 9 of 9
+   * - b506044
+     - run closure_3
+     - 17
+     - 9 of 9
+   * - f7b576d
+     - run closure_4
+     - 17
+     - 9 of 9
+   * - a5e6a87
+     - run release_2 and its sign-off runs
+     - 25
+     - 9 of 9
+   * - b78d1ac
+     - run release_3
+     - 23
+     - 11 of 11, with the ECO's bench and unit benches
+   * - ba12af8
+     - run release_3
+     - 23
+     - 11 of 11, with the ECO's bench and unit benches
+   * - 4d6654c
+     - runs power_3 and release_3b
+     - 17
+     - 10 of 10, with ``make rand-reset`` in place of the ECO's benches
+
+Open items and known weaknesses
+-------------------------------
+
+The pending list ``tb/pending`` is locked with the bench, and the project may add only 'tool:'
+rows to it. It holds the locked template row alone, "*  a bench item may stand open here with
+its figure and cause", which matches no failing item, so nothing stands open in sign-off. The
+items below are not sign-off failures, but we list them so that they are not lost.
+
+Power and clock tree
+~~~~~~~~~~~~~~~~~~~~
+
+* Release 1.4 has no power-recovery step after the tree. The trial in run power_1
+  (``repair_timing -recover_power`` with RVT allowed) saved 0.09 mW and took the worst setup
+  slack from +25.4 to +12.7 ps, below the flow's 25 ps margin, so it was left out.
+* Gate balance moves the clock of a late gate one level up and delays an early gate by up to
+  three buffers. After it, in run release_4, the mean clock arrival of the gated groups lay
+  from 15.6 ps after to 9.8 ps before the mean of the ungated registers. With the BUFx4 leaves
+  of run power_3 it was 93.0 ps after. The late groups cost hold buffers, and the final layout
+  of release 1.4 has 5,171 of them against 3,036 in release 1.2. Their endpoints were not
+  traced, and no power gain is counted from them.
+* The clock edges reach 54.7 ps at TT against sign-off's 60 ps, on a BUFx12 leaf. The BUFx4
+  leaves that saved most of the tree's power missed that bar once routed.
+* The tree's balancing step judges lateness on placement estimates. These read the
+  port-register skew of closure_4's tree as 26 ps where extraction gave 34.2 ps. Its 8 ps
+  threshold was set from closure_4's tree, and on another placement it may take other buffers
+  or none. ``make clock-tt-grt`` shows the effect before detailed routing.
+* The figures before routing come from ``make power-stage``. It takes the activity that
+  sign-off's ``power`` check simulates on the stage's netlist before that check stops at
+  extraction. On the tree database of release 1.2 it read 54.43 mW against 54.30 mW in sign-off
+  on the final layout.
+* The power and the drop rest on the Liberty power of the 128x64 macros (2.82 mW each on the
+  workload), which is above the specified 1.5 mW. The sign-off drop is therefore taken at a
+  heavier load than specified, and ``make ir-spec`` gives the drop at the specified figure. The
+  macros' views are the kit's, not a memory supplier's.
+
+Timing
+~~~~~~
+
+* Hold at FF is +4.6 ps in sign-off (release_4), on a scan path inside the block from the
+  context store into an engine. Paths from the inputs have +9.9 ps or more (``haddr[7]``), and
+  the west inputs +14.0 ps or more (``make input-hold``). The flow keeps a hold margin of 12 ps
+  on its global-route estimate, and 22 ps on paths from the west and scan inputs, where the
+  estimate was up to 19.3 ps above the extraction in closure_3. In run power_3 that margin left
+  one miss after routing (-0.78 ps in the flow's extraction), which the hold swaps of the ECO
+  stage mended. In release_4 the stage found none.
+* The script that read -2.09 ps of hold on ``base_data[18]`` in closure_3, where sign-off read
+  +0.19 ps, was not traced. On release_2, ``make input-hold`` reads the same worst hold slack
+  as sign-off (+5.05 ps).
+
+Size and layout
+~~~~~~~~~~~~~~~
+
+* The block is about 70% over its planned instance count of 50,000, at about 85,000. The
+  throughput target needs five engines, since four give 3.30 coefficients per cycle in the
+  model. The record of run place_1 gives the counts.
+* The engines' registers spread over most of the die rather than the engine region of the
+  specification, because the flat netlist has no placement regions. The layout picture in the
+  README shows it.
+* The clean-clone run of commit 21e330e once gave a global-route database different from run
+  full_2's. The global-route database of closure_5 also differs in its bytes from closure_4's,
+  although the routed databases are the same. What differs was not traced.
+* The sign-off DRC runs on a sample of 72 of the die's 360 windows. ASAP7 has no LVS deck, so
+  the tool traces the GDS's metal to the cells' pins. The kit gives the SRAM macros no layout,
+  so they are black boxes in the GDS. Their timing views are typical only, and paths through
+  them are estimates.
+* The platform script removes the ``Pad`` layer along with M8, M9 and their vias. The
+  specification (*Scalable refinement coder*), section Seven-layer technology, gives the
+  reason.
+
+Verification
+~~~~~~~~~~~~
+
+* Three of the 30 drawn mutants survive, and one of the 20 in control:
+
+  - the reset value of ``spill_valid`` inverted, the class that ``make mutant-proofs`` proves
+    equivalent where the bench looks, on the ungated bank of release 1.3 in
+    ``tests/mutants/spill``
+  - the clock of one queue entry's gate inverted, which only shifts a load by half a cycle in a
+    zero-delay simulation
+  - the stuck reset of the reset synchronizer, which ``make mutant-proofs`` also proves
+    equivalent (``tests/mutants/sync``)
+  - in control, the reset value of ``window_sids``, which every window overwrites before it is
+    read
+
+  The bench is locked, so no test was added for them.
+* A gated group with a synchronous reset still tests its load condition behind the gate. A gate
+  opened by the reset would otherwise load the registers in the cycle the reset is released. At
+  the top level the core reset comes from a flip-flop, so those five branches are not reached
+  and stand uncovered.
+* Two of the bench's checks go past the *Interface* document. One is a read whose data phase is
+  stretched by ``hready``, which is AHB-Lite's rule. The other is a framing section at a slower
+  ``hclk`` of 2.8 ns, because two of the drawn mutants show only with snapshots an odd number of
+  cycles apart.
+* The latency probe and the SLVT share check were each seen to fail once on a broken input that
+  was not recorded, and no make target repeats that failure.
+* The recorded failures of ``make clock-tt`` and ``make input-hold`` are on a missing input
+  file only, not on a wrong figure.
+* For release 1.4 we did not run a second clean run of the final commit, or a bench run of the
+  netlists outside sign-off's ``gatesim``.
+
+CI time
+~~~~~~~
+
+* Four timed CI runs were over the 20-minute aim (29, 25, 23 and 23 minutes), each while a
+  release run shared the machine.
+* No CI time is recorded after 4d6654c, so the CI time of release 1.4 itself is not known.

@@ -1,0 +1,158 @@
+Releases
+========
+
+Each release of ``src_top`` is a commit, and the repository holds no tags. The newest release
+comes first, and each one names the run that built it. The run records in ``runs/`` hold the
+logs.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit a453955, and its build is run release_4. The commits after it change
+documents and run records only. It keeps the function and outline of release 1.3 and draws less
+power.
+
+Changes
+~~~~~~~
+
+* The RTL carries the window-done change of release 1.3 directly, with the bench of release 1.3
+  as it was locked. ``make signoff`` builds and signs off the one configuration
+  ``signoff/src_top.toml``.
+* 165 new clock gates take the register groups that load in under a tenth of the cycles. These
+  are the coefficient queue and unit FIFO entries, the engines' held and output words and
+  sender state, the contexts in pairs, the context store's buffers, the packer's window slots,
+  the sequencer's window registers and the banks' spill words. The specification (*Scalable
+  refinement coder*), section Power, sizes each group from the instance power of release 1.3
+  in run power_1.
+* Each clock gate is moved to the middle of its registers before the tree is built. After the
+  tree, each gated subtree is brought towards the latency of the register tree by
+  ``flow/gate_balance.tcl``.
+* The ECO on the routed database mends the last hold misses by swapping cells towards their
+  slower twins (SLVT to LVT, LVT to RVT), in the same way as it mends setup by swaps to SLVT.
+* The floorplan holds the die of release 1.2 (232.848 by 145.530 um), because the chip holds
+  the outline. The gated netlist fills 46.7% of the core.
+* The checks in the RTL and the bank checker start with the first reset, so the bench can run
+  with random initial values (``make rand-reset``).
+
+The RTL synthesizes to 80,607 cells in sign-off's count (release 1.3: 85,488) and places as
+84,918 cells before fill, macros included.
+
+Power
+~~~~~
+
+The classes are sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload power at TT (mW)
+     - Release 1.3 (release_3)
+     - Release 1.4 (release_4)
+   * - Clock network
+     - 9.16
+     - 6.30
+   * - Sequential
+     - 10.12
+     - 5.74
+   * - Combinational
+     - 5.63
+     - 5.45
+   * - Macros, with 1.2 mW added to the 256x128 by the limits
+     - 29.40
+     - 29.40
+   * - Total, sign-off ``power``
+     - 54.30
+     - 46.89
+   * - Leakage within the total
+     - 1.46
+     - 1.46
+
+We reached this build through three attempts:
+
+* run power_2, the first gated netlist, stopped after its tree left 321 setup misses
+* run power_3 took the fixed netlist to sign-off with BUFx4 leaves, and its routed clock edges
+  missed sign-off's bar of 60 ps
+* run power_4 returned to the builder's own leaves and passed
+
+The record of run power_1 also gives a power-recovery trial that was not taken into the flow.
+
+Against release 1.2 (run release_2), the port-register insertion delay at TT went from 223.4 to
+235.5 ps and the skew from 23.6 to 26.6 ps. The placed cells went from 86,914 to 84,918, with
+5,171 hold buffers in place of 3,036.
+
+Record
+~~~~~~
+
+Run release_4 is the steps of ``make signoff`` in a clean clone of commit 7249c03 at the pinned
+8 threads: synthesis, scan, floorplan, placement, clock tree, routing, the ECO on the routed
+database, fill and GDS. The clone was then brought to a453955, which adds the sign-off record,
+and ``signoff run signoff/src_top.toml`` with the project's checks ended SIGNOFF PASS with 28
+passed and every project check passing. ``--release`` on the same build also ended SIGNOFF PASS
+with 28 passed, and ``signoff lock`` in the project's folder gave LOCK PASS. The databases equal
+those of run power_4, whose ``--record`` run ended SIGNOFF PASS with 27 passed.
+
+Release 1.3
+-----------
+
+Release 1.3 adds a window-done interrupt as a functional ECO on the final database of release
+1.2. ``STATUS`` bit 4 holds the event, ``CTRL`` bit 2 its enable, and ``ID`` bits 7:4 read 1.
+No cell of release 1.2 was moved or resized, and the ECO added 234 cells and removed 51 (runs
+eco_1 and release_3).
+
+It is rebuilt from commit 1484ca8, the last commit with the ECO stages, as the README describes
+in section Build and test. Run release_3b is that ``make signoff`` from a clean clone. It gave
+the same databases as run release_3, and both configurations ended SIGNOFF PASS in the run. Its
+record also names the cause of the lower input hold.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit bd75a71, and its build is run release_2. It differs from release 1.1 in
+three places:
+
+* the sign-off limits, in which the 128x64 macro keeps its Liberty power and the 256x128 gets
+  1.2 mW on top to reach 4 mW, so ``power`` and ``ir`` run and pass
+* the clock tree, in which late last-level buffers get a twin (``flow/clock_balance.tcl``), which
+  took the port-register skew at TT from 34.2 to 23.6 ps
+* the power table of the integration notes
+
+Release 1.1
+-----------
+
+Release 1.1 is commit afa2c4e, built by run closure_4 with the flow of df38e65. It was not
+signed off, because ``power`` and ``ir`` stood open as 'tool:' rows on the locked 0.0 mW. The
+record of run closure_4 describes it.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 9b0cb28, built by run release_1 with the flow of cd10cc6. Besides
+``power`` and ``ir`` it had two more open rows, setup at SS (-6.7 ps) and slew (433 ps) on one
+net of 122 loads. The record of run release_1 describes it.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit db88b7c. Every change since has its reason in a report, a review or
+a failing test:
+
+* the window-done interrupt of release 1.3
+* the clock gates of release 1.4, sized from the power report of run power_1
+* the checks of release 1.4 that start with the first reset, from the runs with random initial
+  values
+
+Repeatability
+-------------
+
+The builds compare as follows, by the flow's SHA-1 of each database:
+
+* release_1 gave the same databases as run closure_2 at every stage from placement to fill
+* closure_3's synthesis and floorplan databases (``1_synth``, ``2_4_floorplan_pdn``) equal
+  release_1's
+* closure_4, in a clone of its own, equals closure_3 up to detailed placement, and from there
+  on their constraints differ
+* closure_5 (98da892, a change of sign-off limits only) equals closure_4 at every stage but the
+  global-route database, whose bytes differ while the detailed route read from it is the same
+* release_2 equals them up to detailed placement, and its tree equals that of a trial at 4
+  threads on closure_4's placement
+* release_3b equals release_3, and release_4 equals power_4
