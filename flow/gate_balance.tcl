@@ -50,7 +50,7 @@ proc gate_arrivals {} {
       }
       set driver [gate_driver $net]
     }
-    if {[$net getName] ne "clk"} {
+    if {[$net getName] ne "clk" || [string match spare_* [$inst getName]]} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
@@ -72,7 +72,7 @@ proc gate_arrivals {} {
   dict for {gate total} $gate_sum {
     dict set leads $gate [expr {$sum / $count - $total / [dict get $gate_count $gate]}]
   }
-  return [list [expr {$sum / $count}] $leads]
+  return [list [expr {$sum / $count}] $leads $gate_count]
 }
 
 set block [ord::get_db_block]
@@ -82,20 +82,82 @@ estimate_parasitics -placement
 lassign [gate_arrivals] mean leads
 puts [format "Gate balance: ungated clk registers at %.1f ps, %d gates" $mean [dict size $leads]]
 
-# Late gates first: their clock pin moves to the input net of the buffer that drives it.
+# Register tree first. When the gated registers as a whole trail the ungated ones by more than
+# gate_lag_ps, the register tree's root takes a tree buffer of delay, one a round, rather than
+# many gates moving up: in run spare_1 the register tree came 19 ps earlier than in release 1.4,
+# 87 gates moved up and loaded their upper nets, and gated groups ended up to 79 ps late. The
+# aim is the middle of the window that the gates are held to, 20 ps behind to 10 ps ahead.
+set gate_lag_ps [expr {($gate_late_ps - $gate_early_ps) / 2.0}]
+set root_delay_limit 3
+set root_delay_cell $::env(CTS_BUF_LIST)
+set root_net [$block findNet clk_regs]
+if {$root_net eq "NULL"} {
+  utl::error FLW 163 "Gate balance: the register tree's root net clk_regs is missing"
+}
+for {set round 1} {$round <= $root_delay_limit} {incr round} {
+  lassign [gate_arrivals] mean leads counts
+  set weighted 0.0
+  set gated 0
+  dict for {gate lead} $leads {
+    set weighted [expr {$weighted + $lead * [dict get $counts $gate]}]
+    incr gated [dict get $counts $gate]
+  }
+  set lag [expr {-$weighted / $gated}]
+  puts [format "Gate balance: gated registers trail the ungated mean by %.1f ps" $lag]
+  if {$lag <= $gate_lag_ps} {
+    break
+  }
+  set root_driver [gate_driver $root_net]
+  set root_input [$root_driver findITerm A]
+  set upstream [$root_input getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $root_delay_cell] clk_regs_delay_$round]
+  set delayed [odb::dbNet_create $block clk_regs_delay_${round}_net]
+  $delayed setSigType CLOCK
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm Y] connect $delayed
+  $root_input disconnect
+  $root_input connect $delayed
+  lassign [$root_input getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
+lassign [gate_arrivals] mean leads
+
+# Late gates next: their clock pin moves to the input net of the buffer that drives it. A move
+# is kept only where the gate's registers then trail less, because an upper net that takes many
+# gates slows down: in run spare_1 one such net took 66 pins and a 214 ps edge.
+set moves [dict create]
 dict for {gate lead} $leads {
   if {$lead >= -$gate_late_ps} {
     continue
   }
   set clock_pin [[$block findInst $gate] findITerm CLK]
-  set driver [gate_driver [$clock_pin getNet]]
+  set lower [$clock_pin getNet]
+  set driver [gate_driver $lower]
   if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
     continue
   }
   set upper [[$driver findITerm A] getNet]
   $clock_pin disconnect
   $clock_pin connect $upper
+  dict set moves $gate [list $lower $lead]
   puts [format "Gate balance: %s trails by %.1f ps, clock taken above %s" $gate [expr {-$lead}] [$driver getName]]
+}
+if {[dict size $moves]} {
+  estimate_parasitics -placement
+  lassign [gate_arrivals] mean leads
+  set undone 0
+  dict for {gate move} $moves {
+    lassign $move lower lead
+    if {[dict get $leads $gate] < $lead} {
+      set clock_pin [[$block findInst $gate] findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $lower
+      incr undone
+    }
+  }
+  puts "Gate balance: [dict size $moves] gates moved up, $undone moved back"
 }
 
 # Early gates: one delay buffer a round in front of the clock pin.
