@@ -134,7 +134,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 CHAINS_CTS = $(ORFS_WORK)/reports/asap7/src_top/$(VARIANT)/scan_chains_cts.txt
 VIEW_DIR ?= build/views
 
-.PHONY: ir-spec ir-listed ir-spec-bad scan-shift-bad check-gds-layers clock-tt scan-shift-final views integration-tables signoff-checks signoff
+.PHONY: hold-classes hold-classes-bad ir-spec ir-listed ir-spec-bad scan-shift-bad check-gds-layers clock-tt scan-shift-final views integration-tables signoff-checks signoff
 
 check-gds-layers:
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(RESULTS)/6_final.gds
@@ -161,6 +161,28 @@ input-hold:
 	  openroad -no_init -threads 2 -exit scripts/input_hold.tcl > build/input_hold.log 2>&1 || \
 	  { tail -n 20 build/input_hold.log; exit 1; }
 	grep -E "^INHOLD|^worst slack" build/input_hold.log
+
+# Every hold buffer (hold*) classed by the ends of its worst FF hold path and their clock leaves.
+HOLD_STAGE ?= 6_final
+HOLD_ODB ?= $(RESULTS)/$(HOLD_STAGE).odb
+HOLD_SPEF ?= $(if $(filter 6_final,$(HOLD_STAGE)),$(RESULTS)/6_final.spef)
+HOLD_OUT ?= build/hold_classes/$(HOLD_STAGE)
+HOLD_THREADS ?= 4
+hold-classes:
+	mkdir -p $(HOLD_OUT)
+	HOLD_ODB=$(HOLD_ODB) HOLD_SPEF=$(HOLD_SPEF) HOLD_OUT=$(HOLD_OUT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -threads $(HOLD_THREADS) -exit scripts/hold_classes.tcl > $(HOLD_OUT)/hold_classes.log 2>&1 || \
+	  { tail -n 20 $(HOLD_OUT)/hold_classes.log; exit 1; }
+	grep -E "^HOLD_" $(HOLD_OUT)/hold_classes.log
+
+# The classes on a copy of the tree database with one hold buffer cut from its loads: must fail.
+hold-classes-bad:
+	rm -rf build/hold_bad && mkdir -p build/hold_bad
+	IN_ODB=$(RESULTS)/4_cts.odb OUT_ODB=build/hold_bad/cut.odb openroad -no_init -exit scripts/cut_hold_buffer.tcl
+	if HOLD_ODB=build/hold_bad/cut.odb HOLD_SDC=$(RESULTS)/4_cts.sdc HOLD_OUT=build/hold_bad PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -threads $(HOLD_THREADS) -exit scripts/hold_classes.tcl > build/hold_bad.log 2>&1; then \
+	  echo "hold-classes-bad: the classes passed a hold buffer without load"; exit 1; fi
+	grep "^hold_classes: FAIL" build/hold_bad.log
 
 scan-shift-final:
 	SCAN_OUT=build/scan_final sh scripts/scan_shift.sh $(RESULTS)/6_final.odb $(CHAINS_CTS)
