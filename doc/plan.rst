@@ -599,5 +599,7 @@ The tree builder divides the die evenly, so a last-level buffer over a crowded r
 more leaves over longer wires, and its registers come late. After the tree, the flow estimates
 the port registers' clock arrivals and gives each last-level buffer whose port registers arrive
 more than 8 ps after their mean (at the slow corner) a twin that takes half of its leaves
-(``flow/clock_balance.tcl``). ``make clock-tt-grt`` reads the same figures as ``make clock-tt`` on
+(``flow/clock_balance.tcl``). The SRAM clock pins, which hang on register leaves, are judged
+against the same mean, because every SRAM input has 50 ps of hold time and a late macro clock
+costs a chain of hold buffers on each input. ``make clock-tt-grt`` reads the same figures as ``make clock-tt`` on
 the globally routed database, before detailed routing.

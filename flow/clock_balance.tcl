@@ -49,9 +49,9 @@ proc balance_port_register_pins {inputs outputs} {
   return [dict values $found]
 }
 
-proc balance_driver {inst_name} {
+proc balance_driver {inst_name pin_name} {
   set inst [[ord::get_db_block] findInst $inst_name]
-  set net [[$inst findITerm CLK] getNet]
+  set net [[$inst findITerm $pin_name] getNet]
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
       return [$term getInst]
@@ -128,12 +128,25 @@ foreach pin $port_pins {
   set sum [expr {$sum + $arrival}]
 }
 set mean [expr {$sum / [dict size $arrivals]}]
+set clock_pin_names [dict create]
+
+# SRAM clock pins hang on register leaves by now (post_cts.tcl), and every SRAM input has 50 ps
+# of hold time. A late SRAM clock pin marks its branch as a late port register does. In release
+# 1.4 the context macro and u_bank_2.u_mem_2 hung on leaves 51 and 87 um from their last-level
+# buffer, came 35 and 40 ps after the mean register at FF, and took 1,529 hold buffers.
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeram*" *] -filter "lib_pin_name == clk"] {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  dict set arrivals $name [get_property $pin arrival_max_rise]
+  dict set clock_pin_names $name clk
+}
+
 set late_buffers [dict create]
 dict for {name arrival} $arrivals {
   if {$arrival <= $mean + $clock_late_ps} {
     continue
   }
-  set leaf [balance_driver [string map {"[" "\\[" "]" "\\]"} $name]]
+  set pin_name [expr {[dict exists $clock_pin_names $name] ? "clk" : "CLK"}]
+  set leaf [balance_driver [string map {"[" "\\[" "]" "\\]"} $name] $pin_name]
   if {$leaf eq "NULL" || ![string match clkbuf_leaf_* [$leaf getName]]} {
     continue
   }
@@ -148,8 +161,8 @@ dict for {name arrival} $arrivals {
     }
   }
 }
-puts [format "Clock balance: %d port registers, mean arrival %.1f ps, %d late last-level buffers" \
-  [dict size $arrivals] $mean [dict size $late_buffers]]
+puts [format "Clock balance: %d port registers, mean arrival %.1f ps, %d SRAM clock pins, %d late last-level buffers" \
+  [llength $port_pins] $mean [dict size $clock_pin_names] [dict size $late_buffers]]
 dict for {name latest} $late_buffers {
   set buffer [$block findInst $name]
   if {![string match clkbuf_* $name] || [string match clkbuf_leaf_* $name]} {
