@@ -132,8 +132,9 @@ set clock_pin_names [dict create]
 
 # SRAM clock pins hang on register leaves by now (post_cts.tcl), and every SRAM input has 50 ps
 # of hold time. A late SRAM clock pin marks its branch as a late port register does. In release
-# 1.4 the context macro and u_bank_2.u_mem_2 hung on leaves 51 and 87 um from their last-level
-# buffer, came 35 and 40 ps after the mean register at FF, and took 1,529 hold buffers.
+# 1.4 the context macro and u_bank_2.u_mem_2 hung on leaves about 50 and 90 um from their
+# last-level buffer, came 35 and 40 ps after the mean register at FF, and took 1,529 hold
+# buffers.
 foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeram*" *] -filter "lib_pin_name == clk"] {
   set name [get_full_name [get_cells -of_objects $pin]]
   dict set arrivals $name [get_property $pin arrival_max_rise]
