@@ -27,7 +27,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: power-stage power-groups rand-reset rand-reset-bad bank-rw-bad mutant-proofs platform synth floorplan place early check-floorplan report-place check-vt feed-points scan-shift model-test unit bench probes ci clean-flow
+.PHONY: power-stage power-groups rand-reset rand-reset-bad bank-rw-bad gated-clock-bad mutant-proofs platform synth floorplan place early check-floorplan report-place check-vt feed-points scan-shift model-test unit bench probes ci clean-flow
 
 platform: $(PLATFORM_DIR)/config.mk
 
@@ -320,6 +320,20 @@ bank-rw-bad:
 	if RTL=build/bank_rw_bad/rtl OUT=build/bank_rw_bad/out bash tests/bank_rw/run_bench.sh > build/bank_rw_bad.log 2>&1; then \
 	  echo "bank-rw-bad: the bank checks passed a bank that is read in the cycle of its write"; exit 1; fi
 	grep -m 3 "BENCH FAIL\|runs passed" build/bank_rw_bad.log
+
+# The clock check on a copy of the RTL whose gate of queue entry 5 in g_bac[0] takes the inverted
+# clock, as mutant 7 of sign-off's draw does: must fail.
+gated-clock-bad:
+	rm -rf build/gated_clock_bad && mkdir -p build/gated_clock_bad
+	cp -r rtl build/gated_clock_bad/rtl
+	sed -i '/begin : g_entry$$/,/\.gated_clk/ s/^      \.clk       (clk),$$/      .clk       (INDEX == 0 \&\& entry == 5 ? ~clk : clk),/' \
+	  build/gated_clock_bad/rtl/src_bac.sv
+	test "$$(diff rtl/src_bac.sv build/gated_clock_bad/rtl/src_bac.sv | grep -c '^>')" = 1
+	if RTL=build/gated_clock_bad/rtl OUT=$(PROJECT_ROOT)/build/gated_clock_bad/out bash tests/bank_rw/run_bench.sh \
+	  > build/gated_clock_bad.log 2>&1; then \
+	  echo "gated-clock-bad: the clock check passed a gate on the inverted clock"; exit 1; fi
+	grep -m 3 "^FAIL\|runs passed" build/gated_clock_bad.log
+	grep -q "g_bac\[0\].u_bac.g_entry\[5\].u_gate.u_icg.u_gated_clock_check: gated clock rose at" build/gated_clock_bad.log
 
 # Equivalence proofs of the two surviving mutants (sby, about 6 minutes).
 mutant-proofs:

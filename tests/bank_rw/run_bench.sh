@@ -1,5 +1,6 @@
 #!/bin/bash
-# Runs every bench run of design.json with the bank checks bound into src_bank.
+# Runs every bench run of design.json with the bank checks bound into src_bank and the
+# clock check bound into every clock gate.
 # RTL=DIR takes the design files from another folder of the same names (a patched copy).
 # SEEDS lists Verilator seeds, and RESET_INIT=random starts every variable at a random value
 # (+verilator+rand+reset+2) in place of the build's unique values.
@@ -32,6 +33,7 @@ done
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
      --x-assign unique --x-initial unique -j 2 --top-module src_tb -Mdir "$OUT/obj" -o bench \
      sim/fakeram7_128x64.sv sim/fakeram_256x128.sv "$CELLS" $files $bench tests/bank_rw/bank_rw_check.sv \
+     tests/checks/gated_clock_check.sv \
      > "$OUT/build.log" 2>&1; then
   echo "FAIL: build, see $OUT/build.log"
   exit 1
@@ -52,10 +54,13 @@ for run in "${runs[@]}"; do
   set +e
   timeout 300 "$OUT/obj/bench" +verilator+seed+$seed $init $run +period_ns=$period > "$log" 2>&1
   set -e
-  last=$(grep -v '^- ' "$log" | grep -v 'u_rw_check:' | tail -1)
+  last=$(grep -v '^- ' "$log" | grep -v -E 'u_rw_check:|^gated clocks:' | tail -1)
   reads=$(sed -n 's/.*u_rw_check: \([0-9]*\) macro reads.*/\1/p' "$log" | paste -sd+ | bc)
-  if [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error' "$log" && [ "${reads:-0}" -gt 0 ]; then
-    echo "PASS $name ($reads macro reads checked)"
+  gates=$(sed -n 's/^gated clocks: \([0-9]*\) gates.*/\1/p' "$log")
+  rises=$(sed -n 's/^gated clocks: .* \([0-9]*\) rises checked/\1/p' "$log")
+  if [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error' "$log" && [ "${reads:-0}" -gt 0 ] &&
+     [ "${gates:-0}" -gt 0 ]; then
+    echo "PASS $name ($reads macro reads, $rises rises of $gates gated clocks checked)"
   else
     echo "FAIL $name: $(grep -m1 -E 'BENCH FAIL|%Error' "$log" || echo "$last")"
     failed=$((failed + 1))
