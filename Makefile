@@ -335,7 +335,8 @@ gated-clock-bad:
 	grep -m 3 "^FAIL\|runs passed" build/gated_clock_bad.log
 	grep -q "g_bac\[0\].u_bac.g_entry\[5\].u_gate.u_icg.u_gated_clock_check: gated clock rose at" build/gated_clock_bad.log
 
-# Equivalence proofs of the two surviving mutants (sby, about 6 minutes).
+# Evidence for the surviving mutants: sby proofs of the spill and synchronizer mutants, and the
+# window-lag runs of the front-end bench on the window_sids mutant (about 5 minutes).
 mutant-proofs:
 	sh tests/mutants/run_proofs.sh
 

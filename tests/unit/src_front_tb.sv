@@ -236,8 +236,14 @@ module src_front_tb;
   end
 
   // ENHANCEMENT DRIVER
+  // With +window_lag=N each window's first pass 1 beat is held back N cycles, so the next
+  // window's fill can start while this window still waits for its parameters at the port.
   int enh_index = 0;
   int accept_cycle [MAX_BEATS];
+  int window_lag = 0;
+  int lag_cycles = 0;
+
+  initial void'($value$plusargs("window_lag=%d", window_lag));
 
   always @(posedge clk) begin
     automatic int next = enh_index;
@@ -256,8 +262,10 @@ module src_front_tb;
       end
       enh_index <= next;
       if (!(enh_valid && !enh_ready)) begin
-        enh_valid <= next < enh_count && $urandom_range(99) >= enh_gap;
+        enh_valid <= next < enh_count && $urandom_range(99) >= enh_gap &&
+                     !(next % 768 == 0 && lag_cycles < window_lag);
         enh_payload <= enh_memory[next][64:0];
+        lag_cycles <= next % 768 == 0 ? lag_cycles + 1 : 0;
       end
     end
   end
