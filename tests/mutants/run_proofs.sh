@@ -1,8 +1,4 @@
 #!/bin/sh
-# Evidence for the drawn mutants that the sign-off bench does not catch. Each sby task must
-# end as expected: prove PASS, cover reached, and the run without the stimulus rule FAIL.
-# The window_sids mutant is not equivalent: the front-end bench's window-lag runs must pass
-# on the RTL and fail on the mutant.
 HERE=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$HERE/../.." && pwd)
 OUT=$ROOT/build/mutant_proofs
@@ -63,6 +59,7 @@ expect() {
   fi
 }
 
+# A task without the stimulus rule must find the difference, so it is expected to fail.
 expect spill prove PASS
 expect spill cover PASS
 expect spill every_edge FAIL
@@ -71,6 +68,8 @@ expect sync cover PASS
 expect sync short_reset FAIL
 
 # WINDOW LAG TEST
+# The window_sids mutant is not equivalent. The window-lag runs must pass on the RTL and fail
+# on the mutant.
 front() {
   name=$1
   rtl=$2
