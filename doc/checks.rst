@@ -67,11 +67,21 @@ Checks
        group on a sign-off report
      - ``make power-stage``, ``make power-groups``
      - a missing activity file, an activity file that annotates no pin, an empty power table
+   * - ``tests/checks``
+     - bound into every clock gate for all runs of ``tests/bank_rw/run_bench.sh``, with the bank
+       checks: a gated clock rises only at a rising edge of ``clk`` or ``hclk``, always of the
+       same one, and a run in which no gate rises fails
+     - ``make unit``, ``make rand-reset``
+     - a copy whose gate of queue entry 5 in ``g_bac[0]`` takes the inverted clock, as mutant 7
+       does (``make gated-clock-bad``, 12 of 12 runs failing)
    * - ``tests/mutants``
-     - SymbiYosys proofs that two surviving mutants are equivalent where the bench can observe
-       them
+     - SymbiYosys proofs that the ``spill_valid`` and synchronizer mutants change nothing that
+       the design passes on, on the current RTL, and the front-end bench's window-lag runs
+       against the ``window_sids`` mutant
      - ``make mutant-proofs``
-     - each proof has a task without the stimulus rule, which must find the difference
+     - each proof has a task without the stimulus rule, which must find the difference, and the
+       window-lag runs must fail on the mutant's copy of ``src_seq``; a missing ``sby`` or an
+       undecided proof fails
    * - ``scripts/views_manifest.py``, ``scripts/write_views.tcl``
      - each required view present and not empty, the LEF covering M1 to M7 with obstructions
      - ``make views``
@@ -225,19 +235,32 @@ Size and layout
 Verification
 ~~~~~~~~~~~~
 
-* Three of the 30 drawn mutants survive, and one of the 20 in control:
+* Three of the 30 drawn mutants survive, and one of the 20 in control (sign-off's draw on the
+  current RTL, 27 of 30 and 19 of 20). The bench is locked, and sign-off's design check refuses
+  a ``bind`` in the bench's files as a reach inside the design (``bench/inside``), so the
+  answers below are the project's own checks and do not raise sign-off's count:
 
-  - the reset value of ``spill_valid`` inverted, the class that ``make mutant-proofs`` proves
-    equivalent where the bench looks, on the ungated bank of release 1.3 in
-    ``tests/mutants/spill``
-  - the clock of one queue entry's gate inverted, which only shifts a load by half a cycle in a
-    zero-delay simulation
-  - the stuck reset of the reset synchronizer, which ``make mutant-proofs`` also proves
-    equivalent (``tests/mutants/sync``)
-  - in control, the reset value of ``window_sids``, which every window overwrites before it is
-    read
+  - Survivor 1 inverts the clear of ``spill_valid``. ``make mutant-proofs`` proves on the current
+    ``src_bank``, clock gate included, that the word the lanes take never differs. The proof
+    assumes, without proving it from ``src_seq``, that the lanes take a bank's word two advancing
+    edges after its read and that a read is issued only on an advancing edge.
+  - Survivor 7 inverts the clock of one queue entry's gate, which in a zero-delay simulation only
+    moves that entry's load to the falling edge. The clock check in ``tests/checks`` fails on it.
+    It runs with the project's bench script on the RTL alone, because sign-off flattens the
+    netlists for ``gatesim`` and writes the cells inline, so nothing is left to bind to.
+  - Survivor 15, the reset synchronizer's stuck reset, is proved as before
+    (``tests/mutants/sync``).
+  - Survivor 106 (control) clears bank 0's entry of ``window_sids`` at every window start, and is
+    not equivalent. A window in bank 0 whose first enhancement beat waits while the next window
+    starts filling is coded with stream 0's parameters. The bench's cases give every stream the
+    same parameters, except ``lowqp``, whose bank 0 window is stream 0, so the bench cannot see
+    it. The front-end bench's window-lag runs (``+window_lag=N``, seeds 7 and 8) catch it. Cases
+    that give a bank 0 window a stream of its own parameters might let the locked bench catch
+    it, which was not tried.
+  - The mutant copies that the proofs and the window-lag runs use are made from the RTL by
+    ``tests/mutants/run_proofs.sh`` to match sign-off's drawn mutants, not taken from sign-off's
+    mutated netlist.
 
-  The bench is locked, so no test was added for them.
 * A gated group with a synchronous reset still tests its load condition behind the gate. A gate
   opened by the reset would otherwise load the registers in the cycle the reset is released. At
   the top level the core reset comes from a flip-flop, so those five branches are not reached
