@@ -135,6 +135,7 @@ CHAINS_CTS = $(ORFS_WORK)/reports/asap7/src_top/$(VARIANT)/scan_chains_cts.txt
 VIEW_DIR ?= build/views
 
 .PHONY: ir-spec ir-listed ir-spec-bad scan-shift-bad check-gds-layers clock-tt scan-shift-final views integration-tables signoff-checks signoff
+.PHONY: check-spares check-spares-bad
 
 check-gds-layers:
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(RESULTS)/6_final.gds
@@ -173,6 +174,36 @@ scan-shift-bad:
 	  > build/scan_bad.log 2>&1; then echo "scan-shift-bad: the shift test passed a mis-ordered chain"; exit 1; fi
 	grep -E "^order:|^SCAN" build/scan_bad.log
 	grep -q "^order: .* FAIL" build/scan_bad.log
+
+# Spare clusters of a database against the insertion's conventions. The chain report must be the
+# one of the same stage (scan_chains.txt before the tree, scan_chains_cts.txt after it).
+SPARE_ODB ?= $(RESULTS)/6_final.odb
+SPARE_CHAINS ?= $(CHAINS_CTS)
+SPARE_OUT ?= build/spares
+SPARE_CHECK = SPARE_CHAINS=$(SPARE_CHAINS) SPARE_DONT_USE="$(DONT_USE)" \
+  openroad -no_init -threads 1 -exit scripts/check_spares.tcl
+
+check-spares:
+	mkdir -p $(SPARE_OUT)
+	SPARE_ODB=$(SPARE_ODB) SPARE_OUT=$(SPARE_OUT) $(SPARE_CHECK) > $(SPARE_OUT)/check_spares.log 2>&1; \
+	  status=$$?; grep -E "^spares:|^FAIL|^check_spares|^Error" $(SPARE_OUT)/check_spares.log; \
+	  [ $$status -eq 0 ] && grep -q "^check_spares: PASS" $(SPARE_OUT)/check_spares.log
+
+# The check on three copies of SPARE_ODB, each with one fault: a spare input on a logic net, the
+# cluster g34 removed, a spare flop's CLK left open. Each copy must fail, and for its own reason.
+SPARE_BAD_DIR = build/spares_bad
+check-spares-bad:
+	rm -rf $(SPARE_BAD_DIR) && mkdir -p $(SPARE_BAD_DIR)
+	for fault in input_moved cluster_deleted clock_open; do \
+	  bad=$(SPARE_BAD_DIR)/$$fault; \
+	  SPARE_ODB=$(SPARE_ODB) SPARE_FAULT=$$fault SPARE_BAD_ODB=$$bad.odb \
+	    openroad -no_init -threads 1 -exit scripts/spare_faults.tcl > $$bad.log 2>&1 || { tail -n 20 $$bad.log; exit 1; }; \
+	  if SPARE_ODB=$$bad.odb SPARE_OUT=$$bad $(SPARE_CHECK) > $$bad.check.log 2>&1; then \
+	    echo "check-spares-bad: the check passed the copy with $$fault"; exit 1; fi; \
+	  echo "$$fault: $$(grep -c '^FAIL' $$bad.check.log) failure lines, among them:"; \
+	  grep -F -x -f $$bad.odb.reason $$bad.check.log || \
+	    { echo "check-spares-bad: $$fault did not fail for its reason"; grep "^FAIL" $$bad.check.log; exit 1; }; \
+	done
 
 # Static IR drop with the specification's macro power (1.5 and 4 mW in place of the macros' own),
 # on the instance power of the last full sign-off run (build/signoff/src_top/power/instances.tsv),

@@ -32,6 +32,7 @@ grep -E "^SIGNOFF" build/check_${variant}_signoff.log >> $summary || echo "FAIL 
 step gds-layers make check-gds-layers VARIANT=$variant
 step clock-tt make clock-tt VARIANT=$variant
 step scan-shift make scan-shift-final VARIANT=$variant
+step spares make check-spares VARIANT=$variant SPARE_OUT=build/spares_$variant
 step ir-spec env IR_ODB=build/orfs/results/asap7/src_top/$variant/6_final.odb \
   IR_POWER_FILE=build/signoff/$name/power/instances.tsv IR_CONFIG=signoff/$name.toml \
   make ir-spec IR_SPEC_DIR=build/ir_spec_$variant
