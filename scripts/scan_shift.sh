@@ -45,9 +45,22 @@ awk 'NF != 4 { print "scan_shift: bad chain line: " $0 > "/dev/stderr"; exit 1 }
        printf "    check_flop(%d, %d, %d, \"%s\", dut.\\%s .QN);\n", $1, $2, $3, name, name }' \
   "$chains" > $out/peek.svh
 
+# SPARE FLOPS
+# The spare clusters' flops stay out of the chains, with D, SI and SE on their tie net. They are
+# listed apart from the chained flops, and the bench reads each one's QN after the shift.
+awk '$1 ~ /^(SDF|DFF)/ && $2 ~ /^\\?spare_/ { name = $2; sub(/^\\/, "", name); print name }' \
+  $out/src_top.v > $out/spare_flops.txt
+awk -v list=$out/spare_flops.txt '
+  BEGIN { while ((getline name < list) > 0) spare[name] = 1 }
+  { name = $4; gsub(/\\/, "", name)
+    if (name in spare) { print "scan_shift: spare flop " name " is in chain " $1; found = 1 } }
+  END { exit found }' "$chains"
+echo "scan_shift: $(wc -l < "$chains") chained flops, $(wc -l < $out/spare_flops.txt) spare flops outside the chains"
+awk '{ printf "    check_spare(\"%s\", dut.\\%s .QN);\n", $1, $1 }' $out/spare_flops.txt > $out/spares.svh
+
 # SIMULATION
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb -I$out \
-  -Mdir $out/obj -j 8 -CFLAGS -O1 --output-split 20000 \
+  -Mdir $out/obj -j ${SCAN_JOBS:-8} -CFLAGS -O1 --output-split 20000 \
   $out/cells.v tests/scan/icg_model.sv sim/fakeram7_128x64.sv sim/fakeram_256x128.sv \
   $out/src_top.v tests/scan/scan_shift_tb.sv > $out/verilator.log 2>&1 || { tail -n 30 $out/verilator.log; exit 1; }
 

@@ -79,6 +79,24 @@ module scan_shift_tb;
 `include "peek.svh"
   endtask
 
+  // SPARE FLOPS
+  // Each spare flop loads its tied-low D on every edge, so its QN reads 1 after the shift.
+  int spare_count;
+  int spare_errors;
+
+  task automatic check_spare(input string name, input logic qn);
+    spare_count++;
+    if (qn !== 1'b1) begin
+      if (spare_errors < 5)
+        $display("spare flop %s: QN %b, expected 1", name, qn);
+      spare_errors++;
+    end
+  endtask
+
+  task automatic check_spares();
+`include "spares.svh"
+  endtask
+
   // CHAIN REPORT
   task automatic read_chains(input string path);
     int file;
@@ -169,11 +187,14 @@ module scan_shift_tb;
     end
     @(negedge clk);
     check_order();
+    check_spares();
 
     // RESULTS
-    failed = report_errors + order_mismatches;
+    failed = report_errors + order_mismatches + spare_errors;
     $display("order: %0d flops read, %0d mismatches %s", order_checked, order_mismatches,
              order_mismatches == 0 && order_checked > 0 ? "PASS" : "FAIL");
+    $display("spare: %0d flops outside the chains, %0d with QN other than 1 %s", spare_count,
+             spare_errors, spare_errors == 0 ? "PASS" : "FAIL");
     if (order_checked == 0)
       failed++;
     for (int chain = 0; chain < CHAINS; chain++) begin
