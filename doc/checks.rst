@@ -37,10 +37,22 @@ Checks
      - a deliberately broken input, once, not recorded
    * - ``scripts/scan_shift.sh``
      - shifts patterns through all 16 chains, then reads the output of each flip-flop by name
-       and compares the order with the chain report
+       and compares the order with the chain report. The spare flops are counted apart from the
+       chained ones, must not be named in the chain report, and must read 1 on QN after the shift
      - ``make scan-shift``, ``make scan-shift-final``
      - a chain report with 20 flops of chain 0 reversed, 18 mismatches (``make
-       scan-shift-bad``)
+       scan-shift-bad``), a chain report that names a spare flop, and a tree database with one
+       spare flop's CLK open (QN 0)
+   * - ``scripts/check_spares.tcl``
+     - the 48 spare clusters, each whole, with one LVT master for each function (the chains'
+       flop, the hold buffers' master, the smallest allowed cell of the Liberty function). The
+       inputs are on the cluster's tie net alone, the outputs drive nothing, no spare is in a
+       chain, the flops hang on an ungated register leaf of their clock port and the other spares
+       are dont_touch. Every placed standard cell lies within 30 um (x plus y) of a cluster centre
+     - ``make check-spares``, a step of ``make signoff``
+     - copies with a spare input moved to a logic net, cluster g34 removed and a spare flop's CLK
+       open, each failing for its own reason (``make check-spares-bad``), and the placed
+       database, whose flops hang on the ``clk`` port before the tree
    * - ``scripts/check_gds_layers.py``
      - counts the shapes of the GDS on each layer of the kit's stack and fails on any above M7
      - ``make check-gds-layers``, its test in ``make unit``
