@@ -315,6 +315,8 @@ integration-tables:
 	python3 scripts/views_tables.py --run $(VIEW_RUN) --views $(VIEW_DIR) \
 	  --clocks $(VIEW_LOGS)/clock_slow.txt $(VIEW_LOGS)/clock_typ.txt $(VIEW_LOGS)/clock_fast.txt \
 	  --config $(SIGNOFF_CONFIG) --ir $(VIEW_IR_LOGS) --signoff $(VIEW_SIGNOFF) --out doc
+	python3 scripts/spare_table.py --run $(VIEW_RUN) --clusters $(SPARE_OUT)/clusters.tsv \
+	  --out doc/integration_spares.rst
 
 # The sign-off run and the project's own checks of the final layout, each run whatever the others gave.
 signoff-checks:
