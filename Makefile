@@ -281,7 +281,7 @@ power-groups:
 VIEW_RUN ?= $(error name the run of the final database, e.g. VIEW_RUN=release_1)
 VIEW_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 VIEW_LOGS = $(VIEW_DIR)_logs
-VIEW_IR_LOGS ?= build/ir_spec/ir_spec_power.log build/ir_listed/ir_spec_power.log
+VIEW_IR_LOGS ?= build/ir_spec_base/ir_spec_power.log build/ir_listed_base/ir_spec_power.log
 # Sign-off's report whose power and ir figures the integration notes give (make signoff-checks writes it).
 VIEW_SIGNOFF ?= build/signoff/src_top/report.json
 
@@ -302,6 +302,8 @@ views:
 	python3 scripts/views_manifest.py $(VIEW_DIR) --run $(VIEW_RUN)
 
 # Clock insertion at SS, TT and FF, then the generated tables of the integration notes.
+# The spare clusters as make signoff's spare check wrote them.
+VIEW_SPARES ?= build/spares_base/clusters.tsv
 integration-tables:
 	mkdir -p $(VIEW_LOGS)
 	for corner in slow typ fast; do \
@@ -315,7 +317,7 @@ integration-tables:
 	python3 scripts/views_tables.py --run $(VIEW_RUN) --views $(VIEW_DIR) \
 	  --clocks $(VIEW_LOGS)/clock_slow.txt $(VIEW_LOGS)/clock_typ.txt $(VIEW_LOGS)/clock_fast.txt \
 	  --config $(SIGNOFF_CONFIG) --ir $(VIEW_IR_LOGS) --signoff $(VIEW_SIGNOFF) --out doc
-	python3 scripts/spare_table.py --run $(VIEW_RUN) --clusters $(SPARE_OUT)/clusters.tsv \
+	python3 scripts/spare_table.py --run $(VIEW_RUN) --clusters $(VIEW_SPARES) \
 	  --out doc/integration_spares.rst
 
 # The sign-off run and the project's own checks of the final layout, each run whatever the others gave.
