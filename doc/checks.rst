@@ -174,6 +174,14 @@ The aim is 20 minutes. Each run below started from a clean clone with ``NUM_CORE
      - runs power_3 and release_3b
      - 17
      - 10 of 10, with ``make rand-reset`` in place of the ECO's benches
+   * - bce6e0c
+     - no other run
+     - 18
+     - 10 of 10
+   * - 61c2f74
+     - runs spare_2 and spare_3 and a sign-off run
+     - 29
+     - 10 of 10, with the spares in placement
 
 Open items and known weaknesses
 -------------------------------
@@ -189,14 +197,21 @@ Power and clock tree
 * Release 1.4 has no power-recovery step after the tree. The trial in run power_1
   (``repair_timing -recover_power`` with RVT allowed) saved 0.09 mW and took the worst setup
   slack from +25.4 to +12.7 ps, below the flow's 25 ps margin, so it was left out.
-* Gate balance moves the clock of a late gate one level up and delays an early gate by up to
-  three buffers. After it, in run release_4, the mean clock arrival of the gated groups lay
-  from 15.6 ps after to 9.8 ps before the mean of the ungated registers. With the BUFx4 leaves
-  of run power_3 it was 93.0 ps after. The late groups cost hold buffers, and the final layout
-  of release 1.4 has 5,171 of them against 3,036 in release 1.2. Their endpoints were not
-  traced, and no power gain is counted from them.
-* The clock edges reach 54.7 ps at TT against sign-off's 60 ps, on a BUFx12 leaf. The BUFx4
-  leaves that saved most of the tree's power missed that bar once routed.
+* Gate balance first delays the register tree's root by one BUFx12 a round while the gated
+  registers as a whole trail the ungated mean by more than 5 ps, then moves the clock of a late
+  gate one level up where that helps, and delays an early gate by up to three buffers. In
+  release 1.5's build (run spare_3) the gated groups' mean arrivals lay from 16.1 ps after to
+  9.4 ps before the ungated mean, with one root delay of 23.5 ps. One BUFx12 is a coarse step,
+  so 108 gates took delay buffers (release 1.4: 61).
+* The hold buffers were classed in run hold_buffers_1. Release 1.5's build has 4,863 (release
+  1.4: 5,171, release 1.2: 3,036). The macro inputs fell from 2,488 to 2,073 with the SRAM clock
+  pins in the tree's balancing step, and the scan hops between gated groups rose from 1,835 to
+  1,940. Keeping each gate's leaves together in the chain order was not tried.
+* The clock edges reach 52.2 ps at TT against sign-off's 60 ps in release 1.5 (release 1.4:
+  54.7 ps), on a BUFx12 leaf. The BUFx4 leaves that saved most of the tree's power missed that
+  bar once routed.
+* Setup at SS fell from +35.5 ps in release 1.4 to +18.3 ps in release 1.5's build, and the
+  worst path was not traced.
 * The tree's balancing step judges lateness on placement estimates. These read the
   port-register skew of closure_4's tree as 26 ps where extraction gave 34.2 ps. Its 8 ps
   threshold was set from closure_4's tree, and on another placement it may take other buffers
@@ -243,6 +258,19 @@ Size and layout
 * The platform script removes the ``Pad`` layer along with M8, M9 and their vias. The
   specification (*Scalable refinement coder*), section Seven-layer technology, gives the
   reason.
+
+Spare cells
+~~~~~~~~~~~
+
+* The farthest standard cell of release 1.5's build lies 29.34 um from a cluster centre against
+  the aim of 30 um, in the gap between two bank macros of the west column, so a later placement
+  has little room.
+* The spare check tests that every cell is covered, not where each cluster sits, so a unit
+  cluster placed far from its unit would pass it. Its clock item requires the flop's driver to
+  carry the tree builder's leaf name, and the scan check finds the spare flops by their
+  ``spare_`` names.
+* A metal-only fix has not been made on release 1.5, so the procedure in the *Integration
+  notes*, section Spare cells, has not been exercised.
 
 Verification
 ~~~~~~~~~~~~
@@ -293,4 +321,5 @@ CI time
 
 * Four timed CI runs were over the 20-minute aim (29, 25, 23 and 23 minutes), each while a
   release run shared the machine.
-* No CI time is recorded after 4d6654c, so the CI time of release 1.4 itself is not known.
+* The CI times are from runs on a machine that was shared as the table says, so they vary with
+  the load beside them.

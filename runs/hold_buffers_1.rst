@@ -302,11 +302,47 @@ The flow's own count of inserted hold buffers (``RSZ-0032``) reads 3,142 for rel
 2,933 for the fix. Both are lower than the number of ``hold*`` cells in the databases, so the
 table counts the cells.
 
+In release 1.5
+--------------
+
+Release 1.5's build (run spare_3, the record build, then run release_5) carries the fix, the
+spare cells and the register-tree root delay of ``flow/gate_balance.tcl`` (run spare_1), so the
+counts below are not the fix's alone. ``make hold-classes`` on its final database with its SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class on the final database
+     - Release 1.4
+     - Release 1.5 build
+   * - macro input, gated launch (context macro)
+     - 1,229
+     - 1,014
+   * - macro input, ungated launch
+     - 1,259
+     - 1,059
+   * - SI, all classes
+     - 1,835
+     - 1,940
+   * - D from registers
+     - 441
+     - 454
+   * - D from inputs
+     - 407
+     - 396
+   * - Total
+     - 5,171
+     - 4,863
+
+The macro inputs fell by 415 and the scan classes rose by 105, so the scan hops between gated
+groups remain the largest class that is not addressed. Sign-off hold on that build is +5.8 ps at
+FF (release 1.4: +4.6 ps).
+
 Not checked
 -----------
 
-* Routing, the ECO, the final database and sign-off were not run with the fix, so its effect on
-  the final count (5,171) and on sign-off hold is not known.
+* The fix alone was not taken through routing. The release 1.5 figures above also carry the
+  spares and the register-tree root delay.
 * The tree's power and the port-register skew at TT (``make clock-tt``) were not measured. The
   fix adds four BUFx12 twins to the tree.
 * The scan classes were not addressed. Keeping each gate's leaves together in the chain order is

@@ -259,3 +259,51 @@ gives them.
      - 10,948; 473,481 um of wire
      - 84,918
      - ``release_4.rst``
+   * - hold_buffers_1
+     - 56fb211, from release_4's placement
+     - classes of release 1.2's and 1.4's hold buffers; ``make cts`` at 4 threads with the SRAM
+       clock pins in the tree's balancing step, 4,611 hold buffers at the tree (5,063)
+     - +25.2 at the tree
+     - 0
+     - +10.0 at FF at the tree
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+     - ``hold_buffers_1.rst``
+   * - spare_1
+     - c533df5, from release_4's resized placement
+     - spares placed, tree (4,786 hold buffers inserted, gated groups up to 79 ps late), stopped
+       in detailed routing
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+     - ``spare_1.rst``
+   * - spare_2
+     - e085df5, spare_1's placement
+     - ``make cts route eco final``, 8 threads, register-tree root delay; ``signoff run`` SIGNOFF
+       PASS, 29 passed, 47.22 mW
+     - sign-off +23.1
+     - 0
+     - sign-off +7.2 at FF
+     - 0
+     - 0 (router); sign-off drc passed on its sample
+     - 11,090.5; 473,348 um of wire
+     - 86,099
+     - ``spare_1.rst``
+   * - spare_3
+     - 5b2b0cf, spare_1's placement
+     - ``make cts route eco final``, 8 threads, SRAM clock pins in the tree's balancing step;
+       ``signoff run --record`` SIGNOFF PASS, 28 passed, 47.24 mW; every project check passed
+     - sign-off +18.3
+     - 0
+     - sign-off +5.8 at FF
+     - 0
+     - 0 (router); sign-off drc passed on its sample
+     - 11,082.6; 472,606 um of wire
+     - 85,985
+     - ``spare_1.rst``
