@@ -4,8 +4,23 @@ Integration notes
 ``src_top`` is one flat hard block on ASAP7 with its own clock trees, ten SRAM macros and a
 power grid that ends on M7 straps. It uses M1 to M7 and leaves no track over it to the chip.
 The ports and the register map are in the *Interface* document. Every figure below comes from
-run release_4 (release 1.4), and the included tables are generated from its views and its
+run release_5 (release 1.5), and the included tables are generated from its views and its
 sign-off report (``make integration-tables``).
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 has release 1.4's function, register map, outline, pins, pin order and scan chains,
+and carries 48 clusters of spare cells for metal-only fixes (section Spare cells). It is a new
+layout, so every view is written again. For the chip this changes:
+
+* the power: 47.2 mW on the workload at TT in place of 46.9 mW, with the spares' clock pins and
+  leakage;
+* the clock insertion in the clock tables, since the register tree's root takes one more
+  buffer and the 96 spare flops are clock sinks on register leaves;
+* the netlist and the physical views, which hold the 1,296 spares;
+* the order of the flip-flops within each chain, which follows the new tree's leaves. The chains
+  hold the same flip-flops as in release 1.4, with the same lengths, and no spare is in a chain.
 
 Changes in release 1.4
 ----------------------
@@ -123,10 +138,10 @@ The budgets are counted from the mean arrival of the port's clock at the block's
 at the pin by the input delay after that arrival. An output is valid at the pin by the period
 less the output delay, and the chip's path from the pin to its own register must fit in the
 output delay. The minimum delays are 0 ps, so the chip's own hold paths must not be faster than
-the block's clock arrival. The block's own hold margin at its inputs is small: in run release_4
-the least is +9.9 ps at FF, from ``haddr[7]`` into ``u_ahb.data_address[5]`` (release 1.3:
-+8.6 ps), and +14.0 ps on the west edge, from ``base_data[21]`` into
-``u_base_skid.out_data[21]`` (``make input-hold``, with sign-off's parasitics). The AHB inputs'
+the block's clock arrival. The block's own hold margin at its inputs is small: in run release_5
+the least is +10.2 ps at FF, from ``hwdata[0]`` into ``u_ahb.interrupt_enable[0]`` (release 1.4:
++9.9 ps), and +14.7 ps on the west edge, from ``base_data[52]`` into
+``u_base_skid.out_data[52]`` (``make input-hold``, with sign-off's parasitics). The AHB inputs'
 delays count from the ``hclk`` register nearest the mean arrival, so a change to the set of
 ``hclk`` registers can move all of them by about a picosecond.
 
@@ -181,15 +196,15 @@ The chip feeds each rail on the block's M7 straps at least every 30 um in x and 
 points that the block's IR analysis uses. The block draws the current below from its feed
 points on the workload, and its worst static drop uses the share shown of the 21 mV limit (3%
 of 0.70 V). What is left is what the chip's own grid may add up to the feed points. The first
-table is sign-off's ``power`` and ``ir`` of run release_4, and the chip should plan with it.
+table is sign-off's ``power`` and ``ir`` of run release_5, and the chip should plan with it.
 
 .. include:: integration_power.rst
 
-On the workload at TT the block draws 46.9 mW in sign-off, 67.0 mA a rail at 0.70 V, with each
+On the workload at TT the block draws 47.2 mW in sign-off, 67.5 mA a rail at 0.70 V, with each
 128x64 macro at its Liberty power (2.82 mW, above the specification's 1.5 mW) and the 256x128 at
-the specification's 4 mW; the worst drop, 2.12% on VDD and 2.12% on VSS, is at the 128x64 macro
-``u_bank_2.u_mem_1`` on VDD. The second table is the project's own check on the same instance
-power: with the specification's macro power the block draws 35.0 mW and drops 1.38% and 1.80%.
+the specification's 4 mW. The worst drop, 2.13% on VDD and 2.10% on VSS, is at the 128x64 macro
+``u_bank_2.u_mem_1``. The second table is the project's own check on the same instance power:
+with the specification's macro power the block draws 35.3 mW and drops 1.53% and 1.67%.
 The chip should size its supply for sign-off's figure. The 168 clock gates close the clocks of
 registers that hold their value, so the block's current follows its traffic more than release
 1.3's did; the figures are those of the sustained workload.

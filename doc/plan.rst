@@ -591,9 +591,11 @@ The builder hangs the gates on a tree of their own and builds each gate's subtre
 a gated group can be clocked well before or after the registers on the register tree. In the
 first tree of the gated netlist the groups' mean arrivals lay from 29 ps before to 46 ps after
 the ungated registers' mean, and the context store's gated write data took its clock 85 ps
-before the arbiter that feeds it. After the tree, a gate whose registers lead by more than 10 ps
-gets up to three BUFx2 delays in front of its clock pin, and one whose registers trail by more
-than 20 ps takes its clock from one level higher (``flow/gate_balance.tcl``).
+before the arbiter that feeds it. After the tree, when the gated registers as a whole trail the
+ungated ones by more than 5 ps, the root of the register tree takes one BUFx12 of delay a round.
+Then a gate whose registers lead by more than 10 ps gets up to three BUFx2 delays in front of its
+clock pin, and one whose registers trail by more than 20 ps takes its clock from one level higher
+where that brings them closer (``flow/gate_balance.tcl``).
 
 The tree builder divides the die evenly, so a last-level buffer over a crowded region drives
 more leaves over longer wires, and its registers come late. After the tree, the flow estimates

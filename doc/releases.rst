@@ -5,6 +5,78 @@ Each release of ``src_top`` is a commit, and the repository holds no tags. The n
 comes first, and each one names the run that built it. The run records in ``runs/`` hold the
 logs.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 7f95f41, and its build is run release_5, ``make signoff`` in a clean clone
+of exactly that commit. The commits after it change documents and run records only. It keeps
+release 1.4's function, bench, outline, pins and clocks and carries spare cells, so that a fix
+found late costs metal masks only.
+
+Changes
+~~~~~~~
+
+* 48 clusters of 27 spare LVT cells (2 scan flip-flops, 4 NAND2, 4 NOR2, 2 AOI22, 2 OAI22,
+  2 XNOR2, 6 inverters, 2 buffers, 2 delay cells and a TIELO), one in each cell of an 8 by 5
+  grid and two at each control unit, placed by ``flow/spares.tcl`` before detailed placement.
+  The *Integration notes*, section Spare cells, say where they are and how a fix uses them.
+* The gate balance delays the register tree's root when the gated groups as a whole trail it,
+  and keeps a late gate's move up only where it helps (run spare_1).
+* The tree's balancing step judges the SRAM clock pins beside the port registers, which took
+  the macro inputs' hold buffers from 2,488 to 2,073 (run hold_buffers_1).
+* ``make check-spares`` is a step of ``make signoff``, and the scan check lists the spare flops
+  apart from the chained ones.
+* The clock gates carry a bound check in the project's bench runs, the spill proof runs on the
+  current bank, and the front-end bench has window-lag runs. These answer three of the four
+  surviving mutants outside sign-off's count (*Project checks*).
+
+Compared with release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (release_4)
+     - Release 1.5 (release_5)
+   * - Placed cells, macros included
+     - 84,918
+     - 85,985, of them 1,296 spares
+   * - Standard-cell area (um2)
+     - 10,948.3
+     - 11,082.6
+   * - Utilization (sign-off), and at the floorplan
+     - 48.75%, 46.60%
+     - 49.16%, 46.60%
+   * - Power on the workload at TT (mW)
+     - 46.89
+     - 47.24
+   * - Setup, ``func`` at SS (ps)
+     - +35.5
+     - +18.3
+   * - Hold at FF (ps)
+     - +4.6
+     - +5.8
+   * - Hold buffers
+     - 5,171
+     - 4,863
+   * - Clock edges at TT (ps, limit 60)
+     - 54.7
+     - 52.2
+
+Sign-off's ``structure`` listed none of the spares' tied inputs or open outputs, so the sign-off
+configuration allows nothing for them.
+
+Record
+~~~~~~
+
+Run spare_3's ``signoff run --record`` ended SIGNOFF PASS with 28 passed, and its rows were
+committed as 7f95f41. Run release_5 is ``make signoff`` in a clean clone of exactly that commit at
+the pinned 8 threads. It gave the same placed, tree, routed and final databases as spare_3
+(SHA-1), and its sign-off in the run ended SIGNOFF PASS with 28 passed, ``record`` included, with
+every project check passing. ``--release`` on the same build also ended SIGNOFF PASS with 28
+passed, and ``signoff lock`` in the project's folder gave LOCK PASS.
+
 Release 1.4
 -----------
 

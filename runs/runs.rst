@@ -307,3 +307,16 @@ gives them.
      - 11,082.6; 472,606 um of wire
      - 85,985
      - ``spare_1.rst``
+   * - release_5
+     - 7f95f41
+     - ``make signoff`` in a clean clone of exactly the release commit, 8 threads; same databases
+       as spare_3; release 1.5, SIGNOFF PASS in the run and ``--release`` SIGNOFF PASS, 28
+       passed each, every project check passing
+     - sign-off +18.3
+     - 0
+     - sign-off +5.8 at FF (the inputs +10.2 or more)
+     - 0
+     - 0 (router); sign-off drc passed on its sample
+     - 11,082.6; 472,606 um of wire
+     - 85,985
+     - ``release_5.rst``
