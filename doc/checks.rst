@@ -182,6 +182,10 @@ The aim is 20 minutes. Each run below started from a clean clone with ``NUM_CORE
      - runs spare_2 and spare_3 and a sign-off run
      - 29
      - 10 of 10, with the spares in placement
+   * - f74a2b2
+     - no other run
+     - 17
+     - 10 of 10
 
 Open items and known weaknesses
 -------------------------------
