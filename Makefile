@@ -333,6 +333,33 @@ signoff:
 	$(MAKE) final NUM_CORES=$(SIGNOFF_CORES)
 	sh scripts/signoff_checks.sh
 
+# METAL-ONLY CHANGE (release 1.6)
+# The frozen tree above rebuilds release 1.5. The change's RTL and testbench are the frozen ones
+# with eco/*.patch applied, in a copy under build/eco/src. Its stages work in the flow variant
+# "eco" and start from the base variant's final database.
+ECO_SRC = build/eco/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_RESULTS = $(ORFS_WORK)/results/asap7/src_top/eco
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco VERILOG_FILES="$(addprefix $(PROJECT_ROOT)/$(ECO_SRC)/,$(RTL_FILES))"
+
+.PHONY: eco-src eco-bench eco-unit
+
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model sim $(ECO_SRC)/
+	cp -r tests/unit $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+
+# The patched RTL's bench, and the unit benches of the patched tree.
+eco-bench: eco-src
+	signoff run signoff/src_top_eco.toml --only lock,design,bench --out build/signoff_eco_bench
+
+eco-unit: eco-src
+	RTL_DIR=$(PROJECT_ROOT)/$(ECO_SRC)/rtl BUILD_DIR=$(PROJECT_ROOT)/build/eco/unit sh $(ECO_SRC)/tests/unit/run_cfg.sh
+
 # CHECKS WITHOUT LAYOUT
 model-test:
 	python3 -m unittest discover -s tests -p 'test_model*.py'

@@ -1,0 +1,94 @@
+{
+  "top": "src_top",
+  "files": [
+    "build/eco/src/rtl/src_pkg.sv",
+    "build/eco/src/rtl/src_in_skid.sv",
+    "build/eco/src/rtl/src_seq.sv",
+    "build/eco/src/rtl/src_bank.sv",
+    "build/eco/src/rtl/src_lane.sv",
+    "build/eco/src/rtl/src_ctx_sel.sv",
+    "build/eco/src/rtl/src_bin_route.sv",
+    "build/eco/src/rtl/src_sram_128x64.sv",
+    "build/eco/src/rtl/src_bac.sv",
+    "build/eco/src/rtl/src_ctx_store.sv",
+    "build/eco/src/rtl/src_packer.sv",
+    "build/eco/src/rtl/src_sram_256x128.sv",
+    "build/eco/src/rtl/src_ahb_regs.sv",
+    "build/eco/src/rtl/src_cdc.sv",
+    "build/eco/src/rtl/src_sync.sv",
+    "build/eco/src/rtl/src_reset_sync.sv",
+    "build/eco/src/rtl/src_clock_gate.sv",
+    "build/eco/src/rtl/src_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low"
+    }
+  ],
+  "bench": {
+    "top": "src_tb",
+    "files": [
+      "build/eco/src/tb/src_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=maxres",
+      "+test=resets",
+      "+test=reset_length +seed=2",
+      "+test=reset_apply",
+      "+test=first_access",
+      "+test=shadow_hold",
+      "+test=apply_boundary",
+      "+test=framing",
+      "+test=registers",
+      "+test=window_done",
+      "+test=core_reset_irq"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/src_model.py",
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/src_top_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_coefficients_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
