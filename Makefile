@@ -324,14 +324,19 @@ integration-tables:
 signoff-checks:
 	sh scripts/signoff_checks.sh
 
-# From a clean checkout: the flow to GDS at SIGNOFF_CORES threads, then every check.
+# From a clean checkout: release 1.5's flow to GDS and release 1.6's change in metal on its final
+# database, at SIGNOFF_CORES threads, then every check of both layouts.
 signoff:
 	$(MAKE) place NUM_CORES=$(SIGNOFF_CORES)
 	$(MAKE) cts NUM_CORES=$(SIGNOFF_CORES)
 	$(MAKE) route NUM_CORES=$(SIGNOFF_CORES)
 	$(MAKE) eco NUM_CORES=$(SIGNOFF_CORES)
 	$(MAKE) final NUM_CORES=$(SIGNOFF_CORES)
-	sh scripts/signoff_checks.sh
+	$(MAKE) eco-synth NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) eco-metal NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) eco-names
+	$(MAKE) eco-final NUM_CORES=$(SIGNOFF_CORES)
+	status=0; sh scripts/signoff_checks.sh base || status=1; sh scripts/signoff_checks.sh eco || status=1; exit $$status
 
 # METAL-ONLY CHANGE (release 1.6)
 # The frozen tree above rebuilds release 1.5. The change's RTL and testbench are the frozen ones
@@ -352,6 +357,42 @@ eco-src:
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
+
+.PHONY: eco-synth
+BASE_RESULTS = $(ORFS_WORK)/results/asap7/src_top/base
+
+eco-synth: eco-src platform
+	rm -rf $(ECO_RESULTS) $(ORFS_WORK)/logs/asap7/src_top/eco $(ORFS_WORK)/reports/asap7/src_top/eco $(ORFS_WORK)/objects/asap7/src_top/eco
+	$(ECO_ORFS) do-yosys-canonicalize
+	$(ECO_ORFS) do-yosys
+
+# The change in metal on the base's final database (eco/core_reset_irq.py), then the flow's final
+# report and GDS steps on its result. The stage writes the used-spare list, which must equal the
+# committed eco/used_spares.tsv.
+ECO_WORK = build/eco/metal
+ECO_REPORTS = $(ORFS_WORK)/reports/asap7/src_top/eco
+
+.PHONY: eco-metal eco-final eco-names
+eco-metal: platform
+	rm -rf $(ECO_WORK) $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_*
+	mkdir -p $(ECO_WORK) $(ECO_RESULTS) $(ECO_REPORTS)
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	ECO_START=$(BASE_RESULTS)/6_final.odb ECO_CHAINS=$(ORFS_WORK)/reports/asap7/src_top/base/scan_chains_cts.txt \
+	  ECO_CHAINS_OUT=$(ECO_REPORTS)/scan_chains_cts.txt ECO_RESULTS=$(ECO_RESULTS) ECO_WORK=$(ECO_WORK) \
+	  ECO_USED_OUT=$(ECO_WORK)/used_spares.tsv ECO_ROUTE_TCL=$(PROJECT_ROOT)/eco/route_touched.tcl \
+	  ECO_THREADS=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(PROJECT_ROOT) \
+	  openroad -python -no_init -threads $(NUM_CORES) eco/core_reset_irq.py > $(ECO_WORK)/metal.log 2>&1 || \
+	  { grep -E "^ECO|Error|ERROR" $(ECO_WORK)/metal.log | tail -n 20; exit 1; }
+	grep -E "^ECO" $(ECO_WORK)/metal.log
+	diff eco/used_spares.tsv $(ECO_WORK)/used_spares.tsv
+
+eco-final:
+	$(ECO_ORFS) do-finish do-gds
+
+# The patched synthesis with the layout's register names, for equiv (signoff/src_top_eco.toml).
+eco-names:
+	python3 eco/match_names.py $(BASE_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v eco/used_spares.tsv \
+	  $(ECO_RESULTS)/1_2_yosys_named.v
 
 # The patched RTL's bench, and the unit benches of the patched tree.
 eco-bench: eco-src

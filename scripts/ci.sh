@@ -25,6 +25,14 @@ run() {
 ) &
 checks=$!
 
+# RELEASE 1.6 BENCH
+# The patched tree's bench and unit benches, beside the frozen ones.
+(
+  run eco-bench
+  run eco-unit
+) &
+eco=$!
+
 # FLOW THROUGH PLACEMENT
 (
   run place
@@ -36,9 +44,9 @@ checks=$!
 ) &
 flow=$!
 
-wait $checks $flow
+wait $checks $eco $flow
 
-for target in model-test bench probes unit rand-reset place check-floorplan check-vt scan-shift early; do
+for target in model-test bench probes unit rand-reset eco-bench eco-unit place check-floorplan check-vt scan-shift early; do
   line=$(grep " make $target " $results)
   if [ -z "$line" ]; then
     echo "FAIL make $target (no result)"
@@ -55,4 +63,4 @@ done
 passed=$(grep -c "^PASS" $results)
 failed=$(grep -c "^FAIL" $results)
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]

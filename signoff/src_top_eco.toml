@@ -4,12 +4,14 @@ patience = 4
 
 # Release 1.6: the core-reset interrupt, made in metal with release 1.5's spare cells on
 # release 1.5's final database.
+# The first trial's equiv reads the edited database before routing with -D final=5_1_edit.
 [vars]
 orfs = "build/orfs"
+final = "6_final"
 
 [files]
 synth = "$orfs/results/asap7/src_top/eco/1_2_yosys_named.v"
-odb = "$orfs/results/asap7/src_top/eco/6_final.odb"
+odb = "$orfs/results/asap7/src_top/eco/$final.odb"
 gds = "$orfs/results/asap7/src_top/eco/6_final.gds"
 
 # MODES
