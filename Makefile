@@ -185,6 +185,31 @@ hold-classes-bad:
 	  echo "hold-classes-bad: the classes passed a hold buffer without load"; exit 1; fi
 	grep "^hold_classes: FAIL" build/hold_bad.log
 
+# One setup path at SS in two builds, stage by stage, each with its own sign-off parasitics
+# (6_final.spef where sign-off kept none) and its own platform copy. COMPARE_BEFORE and
+# COMPARE_AFTER are build folders; the other build is only read.
+COMPARE_AFTER ?= build
+COMPARE_FROM ?= bs_ready
+COMPARE_TO ?= u_packer.bs_data[56]$$_SDFFE_PN0P_/D
+COMPARE_OUT ?= build/path_compare
+.PHONY: path-compare
+path-compare:
+	@test -n "$(COMPARE_BEFORE)" || { echo "path-compare: FAIL: COMPARE_BEFORE is not set"; exit 1; }
+	mkdir -p $(COMPARE_OUT)
+	for side in before:$(COMPARE_BEFORE) after:$(COMPARE_AFTER); do \
+	  name=$${side%%:*}; dir=$${side#*:}; \
+	  spef=$$dir/signoff/$(SIGNOFF_NAME)/parasitics/SS.spef; \
+	  [ -f $$spef ] || spef=$$dir/orfs/results/asap7/src_top/$(VARIANT)/6_final.spef; \
+	  echo "path-compare: $$name reads $$spef"; \
+	  COMPARE_ODB=$$dir/orfs/results/asap7/src_top/$(VARIANT)/6_final.odb COMPARE_SPEF=$$spef \
+	    COMPARE_FROM='$(COMPARE_FROM)' COMPARE_TO='$(COMPARE_TO)' COMPARE_OUT=$(COMPARE_OUT)/$$name \
+	    PLATFORM_DIR=$$dir/platform/asap7 openroad -no_init -threads 4 -exit scripts/path_compare.tcl \
+	    > $(COMPARE_OUT)/$$name.log 2>&1 || { tail -n 20 $(COMPARE_OUT)/$$name.log; exit 1; }; \
+	done
+	python3 scripts/path_compare.py $(COMPARE_OUT)/before $(COMPARE_OUT)/after > $(COMPARE_OUT)/compare.txt || \
+	  { cat $(COMPARE_OUT)/compare.txt; exit 1; }
+	cat $(COMPARE_OUT)/compare.txt
+
 scan-shift-final:
 	SCAN_OUT=build/scan_final sh scripts/scan_shift.sh $(RESULTS)/6_final.odb $(CHAINS_CTS)
 
