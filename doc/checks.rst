@@ -214,8 +214,17 @@ Power and clock tree
 * The clock edges reach 52.2 ps at TT against sign-off's 60 ps in release 1.5 (release 1.4:
   54.7 ps), on a BUFx12 leaf. The BUFx4 leaves that saved most of the tree's power missed that
   bar once routed.
-* Setup at SS fell from +35.5 ps in release 1.4 to +18.3 ps in release 1.5's build, and the
-  worst path was not traced.
+* Setup at SS fell from +35.5 ps in release 1.4 to +18.3 ps in release 1.5. Run setup_trace_1
+  traced the worst path, ``bs_ready`` into ``u_packer.bs_data[56]``, which had +40.6 ps in
+  release 1.4. Its launch came 8.4 ps later, because the gated registers now trail the ungated
+  ones by 8.1 ps at SS and the input budgets count from the mean of all ``clk`` registers. Its
+  capture came 6.1 ps earlier, because the flop's level-5 tree buffer was rebuilt with half the
+  load. The input net took 9.3 ps more, because its 39 um M6 run moved four tracks south
+  to lie between two signal nets (7.77 to 10.15 fF). Each part needs new tree cells, a new place
+  or a new route, so the metal-only release 1.6 keeps them, and the fix is left for the next
+  rebuild. The candidates are a gate balance aimed at the ungated mean (about 4.5 ps on every
+  ``clk`` input), the early port-register branches on input paths, and ``bs_ready``'s buffer at
+  its port or double spacing on its net.
 * The tree's balancing step judges lateness on placement estimates. These read the
   port-register skew of closure_4's tree as 26 ps where extraction gave 34.2 ps. Its 8 ps
   threshold was set from closure_4's tree, and on another placement it may take other buffers

@@ -320,3 +320,16 @@ gives them.
      - 11,082.6; 472,606 um of wire
      - 85,985
      - ``release_5.rst``
+   * - setup_trace_1
+     - 5103991, on the final databases of release_4 and release_5
+     - the worst setup path at SS of release 1.5 (``bs_ready`` to ``u_packer.bs_data[56]``)
+       against release 1.4, stage by stage (``make path-compare``): launch 8.4 ps later, capture
+       6.1 ps earlier, input net 9.3 ps slower
+     - sign-off +18.3; the same path +40.6 in release 1.4
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``setup_trace_1.rst``
