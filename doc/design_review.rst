@@ -3,8 +3,11 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it. Findings
 R1 to R11 came from the review of the first plan, and S1 to S6 from a second review of the plan
-and requirements. E1 to E5 came from working cases through the window-done change of release 1.3, P1 to P5 from the power plan of release 1.4, and SC1 to SC5 from the spare-cell plan of release 1.5. Each row gives the failing case, its severity, the fix and the test or run
-that covers it. Bench runs are named by their ``+test`` argument.
+and requirements. E1 to E5 came from working cases through the window-done change of release
+1.3, P1 to P5 from the power plan of release 1.4, SC1 to SC5 from the spare-cell plan of release
+1.5, and M1 to M5 from the plan of release 1.6's metal-only change on release 1.5's layout. Each
+row gives the failing case, its severity, the fix and the test or run that covers it. Bench runs
+are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -342,3 +345,49 @@ Each changed a flow script or the configuration.
      - The aim is 30 um along the wires on a grid of about 30 um, and the check reports the
        farthest standard cell.
      - The spare check's distance item
+   * - M1
+     - Release 1.6's RTL and bench, edited in place in ``rtl/`` and the bench, break three things.
+       CI's lock check fails on the bench, CI places a netlist that no release layout uses, and
+       release 1.5's layout, the start that ``[frozen]`` names, no longer passes ``rtl`` against
+       the sources.
+     - high
+     - The frozen design stays at release 1.5. The change is a patch in ``eco/`` that is applied
+       to a copy, and a script that edits the database. ``signoff/src_top_eco.toml`` judges the
+       result, and ``make signoff`` signs off both configurations.
+     - ``signoff lock`` and CI on every landing, the release run
+   * - M2
+     - The scan check stops when the chain report names a spare flop, and it expects every
+       spare's output to read its tied value after the shift. Once a fix chains a spare flop, the
+       check fails by construction.
+     - high
+     - The scan check and the spare check read one list of used spares. A used flop is checked as
+       a chained flop, with the inversion downstream of it.
+     - a chain report that leaves the used flop out, which must fail
+   * - M3
+     - ``equiv`` pairs registers by name. The new register is ``u_ahb.interrupt_enable[3]`` in the
+       resynthesis but keeps a spare's instance name in the layout, and the engines' recoded
+       registers come out renumbered (in release 1.3, 25 registers without a partner and 145
+       reported different). A point left undecided fails.
+     - high
+     - A committed script gives the patched synthesis's registers the layout's names. The layout
+       keeps its own names.
+     - ``equiv`` in the first trial before routing, and in the release run
+   * - M4
+     - ``hresetn`` alone during a core reset also clears the core reset synchronizer on the
+       ``hclk`` side, so STATUS bit 2 sets on the third ``hclk`` edge after ``hresetn`` rises, not
+       on the next one. A bench written from a document that says "next cycle" fails on the RTL
+       and on the netlist.
+     - medium
+     - The *Interface* document gives the cycle as the RTL has it, and ``irq`` rises no earlier
+       than the bit.
+     - ``hresetn`` at its shortest during a core reset, with reads in each of the first three
+       cycles
+   * - M5
+     - In release 1.3's ECO, incremental routing moved 260 nets that the change did not touch,
+       clock trunks among them. The new nets cross the ``clk`` and ``hclk`` entries from the south
+       pins, and a clock branch that moves by a few ps cannot be mended with two delay cells when
+       hold stands at +5.8 ps.
+     - medium
+     - Only the touched nets are routed, with every other wire held, and the stage fails if any
+       other net differs.
+     - ``[frozen]``'s ``nets_rerouted`` equal to the touched nets
