@@ -397,7 +397,7 @@ eco-synth: eco-src platform
 ECO_WORK = build/eco/metal
 ECO_REPORTS = $(ORFS_WORK)/reports/asap7/src_top/eco
 
-.PHONY: eco-metal eco-final eco-names
+.PHONY: eco-metal eco-metal-bad eco-final eco-names
 eco-metal: platform
 	rm -rf $(ECO_WORK) $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_*
 	mkdir -p $(ECO_WORK) $(ECO_RESULTS) $(ECO_REPORTS)
@@ -410,6 +410,26 @@ eco-metal: platform
 	  { grep -E "^ECO|Error|ERROR" $(ECO_WORK)/metal.log | tail -n 20; exit 1; }
 	grep -E "^ECO" $(ECO_WORK)/metal.log
 	diff eco/used_spares.tsv $(ECO_WORK)/used_spares.tsv
+
+# The stage with two faults, each in a folder of its own: every NOR2 spare taken away (it must
+# stop and name the NOR2), and one held net's wiring cut after the splice (it must stop and name
+# that net).
+ECO_BAD = build/eco/metal_bad
+eco-metal-bad: platform
+	rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
+	for fault in no_nor2 held_net_cut; do \
+	  mkdir -p $(ECO_BAD)/$$fault; \
+	  if ECO_FAULT=$$fault ECO_START=$(BASE_RESULTS)/6_final.odb \
+	    ECO_CHAINS=$(ORFS_WORK)/reports/asap7/src_top/base/scan_chains_cts.txt \
+	    ECO_CHAINS_OUT=$(ECO_BAD)/$$fault/scan_chains_cts.txt ECO_RESULTS=$(ECO_BAD)/$$fault ECO_WORK=$(ECO_BAD)/$$fault \
+	    ECO_USED_OUT=$(ECO_BAD)/$$fault/used_spares.tsv ECO_ROUTE_TCL=$(PROJECT_ROOT)/eco/route_touched.tcl \
+	    ECO_THREADS=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(PROJECT_ROOT) \
+	    openroad -python -no_init -threads $(NUM_CORES) eco/core_reset_irq.py > $(ECO_BAD)/$$fault.log 2>&1; then \
+	    echo "eco-metal-bad: the stage passed with the fault $$fault"; exit 1; fi; \
+	  grep "^ECO ERROR" $(ECO_BAD)/$$fault.log; \
+	done
+	grep -q "^ECO ERROR: no spare nor2 is left within" $(ECO_BAD)/no_nor2.log
+	grep -q "^ECO ERROR: 1 nets outside the touched list differ from the start" $(ECO_BAD)/held_net_cut.log
 
 eco-final:
 	$(ECO_ORFS) do-finish do-gds

@@ -1,4 +1,3 @@
-"""Release 1.6 in metal: CTRL bit 3 lets STATUS bit 2 raise irq, and ID reads revision 2."""
 import glob
 import gzip
 import os
@@ -17,6 +16,9 @@ USED_OUT = os.environ['ECO_USED_OUT']
 PLATFORM = os.environ['PLATFORM_DIR']
 THREADS = os.environ.get('ECO_THREADS', '8')
 ROUTE_TCL = os.environ['ECO_ROUTE_TCL']
+# make eco-metal-bad: no_nor2 takes every NOR2 spare away first, held_net_cut cuts one held net's
+# wiring after the splice. Each must stop the stage.
+FAULT = os.environ.get('ECO_FAULT', '')
 os.makedirs(WORK, exist_ok=True)
 
 
@@ -279,8 +281,13 @@ def cluster_centre(cluster):
     return (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
 
 
+# Spares come from the two clusters at u_ahb first, then from the nearest others. A cluster
+# farther than 60 um (x plus y) from u_ahb's is out of reach, since its wires would cross the
+# south pin entries on the way.
+REACH = 60000
 home = cluster_centre('ahb0')
-cluster_order = ['ahb0', 'ahb1'] + sorted((c for c in clusters if c not in ('ahb0', 'ahb1')),
+cluster_order = ['ahb0', 'ahb1'] + sorted((c for c in clusters if c not in ('ahb0', 'ahb1')
+                                           and distance(cluster_centre(c), home) <= REACH),
                                           key=lambda c: (distance(cluster_centre(c), home), c))
 taken = set()
 
@@ -292,10 +299,12 @@ def take(function, role):
                 taken.add(inst.getName())
                 used.append((inst, cluster, role))
                 return inst
-    stop(f'no spare {function} is left within reach for {role}')
+    stop(f'no spare {function} is left within {REACH // 1000} um of u_ahb for {role}: the change cannot be made in metal')
 
 
 used = []
+if FAULT == 'no_nor2':
+    taken.update(inst.getName() for cells_of in clusters.values() for inst in cells_of.get('nor2', []))
 
 # The gates of the change, in the order in which spares are taken.
 gates = [
@@ -695,6 +704,11 @@ for name in sorted(touched):
     encoder.end()
     if signature(target) != signature(source):
         stop(f'the spliced wiring of {name} differs from the scratch route')
+
+if FAULT == 'held_net_cut':
+    victim = sorted(n.getName() for n in block.getNets() if n.getName() not in touched and n.getWire())[0]
+    odb.dbWire_destroy(block.findNet(victim).getWire())
+    note(f'fault: wiring of {victim} cut')
 
 # HELD NETS
 # Every net outside the touched list must keep the start's wiring exactly.
