@@ -64,9 +64,8 @@
       "+test=shadow_hold",
       "+test=apply_boundary",
       "+test=framing",
-      "+test=registers",
-      "+test=window_done",
-      "+test=core_reset_irq"
+      "+test=registers +then=core_reset_irq",
+      "+test=window_done"
     ],
     "timescale": "1ns/1ps"
   },
