@@ -135,15 +135,15 @@ and ignore writes. A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]
    * - 0x000
      - ``ID``
      - RO
-     - 0x5352_0110 + ENGINES
-     - block identity, ``ENGINES`` in bits 3:0, revision in bits 7:4 (1 from release 1.3, 0
-       before)
+     - 0x5352_0120 + ENGINES
+     - block identity, ``ENGINES`` in bits 3:0, revision in bits 7:4 (2 from release 1.6, 1 in
+       releases 1.3 to 1.5, 0 before)
    * - 0x004
      - ``CTRL``
      - RW
      - 0
      - bit 0 interrupt enable for base framing errors, bit 1 for enhancement framing errors,
-       bit 2 for window done (from release 1.3)
+       bit 2 for window done (from release 1.3), bit 3 for core reset (from release 1.6)
    * - 0x008
      - ``APPLY``
      - W, R
@@ -169,23 +169,39 @@ and ignore writes. A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]
      - shadow parameters of stream ``s`` (0 to 15): ``qp_base`` bits 5:0, ``qp_l1`` bits 13:8,
        ``qp_l2`` bits 21:16, other bits read 0
 
-A QP field written above 51 is stored as 51. ``irq`` is high while any of ``STATUS`` bits 0, 1
-and 4 is set and enabled by ``CTRL`` bits 0, 1 and 2. Snapshots repeat continuously, at least
-every 16 ``hclk`` cycles. A framing error bit is set when a status snapshot shows the port's
-error counter higher than the previous snapshot did. The window done bit is set when a snapshot
-shows a windows count other than the previous snapshot's, so software learns that windows have
-been coded without polling ``WINDOWS``. The 16-bit count wraps, and a snapshot that shows 0 after
-0xFFFF sets the bit like any other change.
+A QP field written above 51 is stored as 51. From release 1.6, ``irq`` is high while any of
+``STATUS`` bits 0, 1, 2 and 4 is set and enabled by ``CTRL`` bits 0, 1, 3 and 2 respectively:
+
+.. code-block:: text
+
+   irq = STATUS[0] & CTRL[0] | STATUS[1] & CTRL[1] | STATUS[2] & CTRL[3] | STATUS[4] & CTRL[2]
+
+``irq`` is a combination of register outputs, so it follows a change of ``CTRL`` or ``STATUS``
+on the same ``hclk`` edge. Snapshots repeat continuously, at least every 16 ``hclk`` cycles. A
+framing error bit is set when a status snapshot shows the port's error counter higher than the
+previous snapshot did. The window done bit is set when a snapshot shows a windows count other
+than the previous snapshot's, so software learns that windows have been coded without polling
+``WINDOWS``. The 16-bit count wraps, and a snapshot that shows 0 after 0xFFFF sets the bit like
+any other change.
 
 The previous counts are taken as 0 while the core is in reset, because the core's counters
-restart from 0. A core reset therefore never sets a ``STATUS`` bit by itself, and the first
-window coded after it does. The first snapshot after ``hresetn`` only records the counts and sets
-no bit, so software reads ``WINDOWS`` after an ``hresetn`` to learn what was coded meanwhile.
-When a write of 1 to a write-1-to-clear bit meets a snapshot that sets the bit in the same
-``hclk`` cycle, the bit stays set.
+restart from 0. A core reset therefore never sets ``STATUS`` bit 0, 1 or 4 by itself, and the
+first window coded after it does. The first snapshot after ``hresetn`` only records the counts
+and sets no bit, so software reads ``WINDOWS`` after an ``hresetn`` to learn what was coded
+meanwhile. When a write of 1 to a write-1-to-clear bit meets a snapshot that sets the bit in the
+same ``hclk`` cycle, the bit stays set.
 
-Releases 1.0 to 1.2 have no window done bit: ``STATUS`` bit 4 and ``CTRL`` bit 2 read 0 there,
-and ``ID`` reads 0x5352_0100 + ENGINES.
+``STATUS`` bit 2 is set while the core is in reset, on the third ``hclk`` edge after the core
+reset is asserted. It is cleared when an apply completes, on the same edge as the pending bit 3,
+and a write of 1 leaves it set. Software therefore clears the core reset interrupt by an apply
+and masks it with ``CTRL`` bit 3. An apply that is pending when the core reset comes completes
+only after the core has left reset, so it clears the bit as well.
+
+Releases 1.3 to 1.5 read ``ID`` as 0x5352_0110 + ENGINES. There ``CTRL`` bit 3 reads 0 and
+ignores writes, and ``STATUS`` bit 2 never raises ``irq``, which is high while any of ``STATUS``
+bits 0, 1 and 4 is set and enabled by ``CTRL`` bits 0, 1 and 2. Releases 1.0 to 1.2 have no
+window done bit: ``STATUS`` bit 4 and ``CTRL`` bit 2 read 0 there, and ``ID`` reads
+0x5352_0100 + ENGINES.
 
 Parameter apply
 ---------------
@@ -220,6 +236,16 @@ Where requests meet, the outcome is:
      - the window starts from the initial states, and its sets are saved as usual
    * - first window of a stream after the core reset
      - starts from the initial states, with ``init`` set in its headers
+   * - ``CTRL`` write on the ``hclk`` edge at which a core reset sets ``STATUS`` bit 2
+     - both take effect on that edge, and ``irq`` follows the written bit 3 from it: it rises with
+       bit 2 if bit 3 is written 1, and stays low if it is written 0
+   * - write of 1 to ``STATUS`` bit 2 on that edge
+     - ignored, the bit is set
+   * - apply that would complete on the edge at which a core reset sets ``STATUS`` bit 2
+     - the core reset wins: bit 2 is set and the apply stays pending. The apply is repeated
+       once the core has left reset, and its completion clears bit 2 and ``irq`` falls with it
+   * - apply that completes one edge or more before a core reset sets ``STATUS`` bit 2
+     - the apply completes, and bit 2 is set afterwards and stays set until the next apply
 
 Resets
 ------
@@ -234,15 +260,20 @@ Resets
      - the core is reset: pipeline, queues, engines, packer, windows in flight, stream flags,
        active parameter set (to the ``QP`` reset value) and status counters; the bank and context
        macro contents are kept but no longer used. ``STATUS`` bit 2 is set in the ``hclk``
-       domain. A pending apply completes once the core leaves reset.
+       domain. A pending apply completes once the core leaves reset. Bit 2 stays set after the
+       reset, so with ``CTRL`` bit 3 set ``irq`` is still high in the first cycle after the core
+       reset ends.
      - 16 ``clk`` cycles, and at least 4 ``hclk`` cycles
    * - ``hresetn`` alone
      - the AHB slave is reset: shadow registers, ``CTRL``, ``STATUS`` and the request side of
        both handshakes. The core and the hold set are untouched. An apply in flight either
        completes whole in the core or has no effect; the core never copies a half-changed set.
+       ``irq`` is low from the first ``hclk`` edge of the reset and in the first cycle after it,
+       because ``CTRL`` is clear.
      - 8 ``hclk`` cycles
    * - both
-     - both of the above; both handshakes end idle
+     - both of the above; both handshakes end idle. ``irq`` is low in the first cycle after
+       ``hresetn`` rises.
      - both of the above
 
 Both resets need their clocks running. The core reset is asserted on the second or third ``clk``
@@ -253,3 +284,28 @@ that edge counts as transferred. They stay low during the reset. After the core 
 released, ``base_ready`` may rise at the first edge and ``enh_ready`` once a window has been
 filled. ``hresetn`` is taken directly, so the slave takes a transfer in the first ``hclk`` cycle
 after ``hresetn`` rises.
+
+``hresetn`` also clears the two-flop synchronizer that brings the core reset into the ``hclk``
+domain. When ``hresetn`` alone ends while the core is still in reset, ``STATUS`` bit 2 is set
+again only after that synchronizer has refilled. Counting the first ``hclk`` edge at which
+``hresetn`` is sampled high as edge 1, the synchronizer fills on edges 1 and 2 and bit 2 is set
+on edge 3. The table gives what is read by a transfer taken at each edge, and ``irq`` after the
+edge when the transfer taken at edge 1 writes ``CTRL`` bit 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``hclk`` edge
+     - ``STATUS`` read
+     - ``irq``
+   * - 1, the end of the first cycle after ``hresetn`` rises
+     - 0x0
+     - low
+   * - 2, at which the ``CTRL`` write takes effect
+     - 0x0
+     - low
+   * - 3
+     - 0x4
+     - high
+
+``irq`` therefore rises on edge 3 at the earliest, however early ``CTRL`` bit 3 is written.
