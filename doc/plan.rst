@@ -665,3 +665,76 @@ legalizes them among the logic. Every spare but the flops, and every tie net, is
 no repair, resizing or threshold swap changes them. The flops are left free of it, since a
 dont_touch flop would stop the tree builder, and nothing else reaches them, because they are on
 no timing path.
+
+Metal-only change, release 1.6
+------------------------------
+
+Release 1.6 is the first change made with the spares. Software could learn that the core had been
+reset on its own (by the chip's watchdog, say) only by polling ``STATUS`` bit 2, and must then write
+the parameters and apply them again. ``CTRL`` bit 3 now lets that bit raise ``irq``, and the ``ID``
+revision becomes 2. The change is built into release 1.5's final layout in metal alone, as it
+would be after tape-out, with every cell and fill cell of release 1.5 where it was and unchanged.
+The interface document gives the registers and their timing.
+
+The frozen design stays at release 1.5: its RTL, testbench, scripts, ``design.json`` and sign-off
+configuration are unchanged, so that ``make signoff`` rebuilds release 1.5's final database and
+signs it off first. The change is a patch in ``eco/`` (the RTL of ``src_ahb_regs``, the bench's new
+run and the ``ID`` and ``CTRL`` expectations that move), which make applies to a copy under
+``build/eco/src``, and a stage on release 1.5's final database in the flow variant ``eco``.
+``signoff/src_top_eco.toml`` judges the result against the same locked limits and the power goal,
+with ``[frozen]`` against release 1.5's final database (ports, base layers, pins and outline kept,
+no cell added, removed, moved or resized). When a later release rebuilds the layout, the patch is
+folded into the RTL.
+
+The logic needs 18 gates and one flip-flop. ``hrdata`` and ``irq`` are combinational from the
+registers, so the new terms go between each old driver and the output buffer of ``hrdata[3]``,
+``hrdata[4]``, ``hrdata[5]`` and ``irq``, and the old driver stays loaded by the new gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Function
+     - Gates
+     - Taps
+   * - ``CTRL`` bit 3 register
+     - spare flop; NOR2, AOI22, NAND2 and two inverters for load, hold and synchronous reset
+     - ``CTRL`` write enable (inverted), ``hwdata[3]``, ``hresetn``
+   * - read selects of ``ID`` and ``CTRL``
+     - NAND2, inverter, two NOR2
+     - address bits 9:2 zero, address bits 1 and 0 (inverted)
+   * - ``hrdata[3]``
+     - AOI22 and inverter: old value or ``CTRL`` read with bit 3
+     - old driver
+   * - ``hrdata[4]``, ``hrdata[5]``
+     - inverter and NOR2; NOR2 and inverter: bit 4 cleared and bit 5 set at ``ID``
+     - old drivers
+   * - ``irq``
+     - two NOR2 and an inverter: old value or ``STATUS`` bit 2 with ``CTRL`` bit 3
+     - old driver, ``core_reset_seen``
+
+Synthesis spreads the address decode over shared gates, so no net carries ``CTRL``'s or ``ID``'s
+read select by itself. The stage finds its taps by function: it evaluates every net within eight
+gates of the data-phase address and write registers over all 2,048 values of those 11 registers,
+with the Liberty function of each cell, and takes a net whose truth table is the one wanted.
+``hresetn`` and ``hwdata[3]`` are taken from their ports' buffer trees. Among nets of one function
+it takes the one with few loads near the spare, because a tapped net is routed again whole.
+Spares come from the two clusters at ``u_ahb`` first, then from the nearest others within 60 um;
+the stage stops and names the missing function if none is left.
+
+The new register is a spare scan flop on ``hclk``. It joins the ``hclk`` chain nearest to it, at
+a hop whose two flops are on ungated ``hclk`` leaves like its own: its SI takes the predecessor's
+output, its SE goes on the successor's ``scan_en`` net, and its QN drives the successor's SI, which
+adds one inversion for every later flop of that chain and for its ``scan_out``. The stage writes
+the chain report of the change and the list of spares used (``eco/used_spares.tsv``), which the
+spare check and the scan shift check read.
+
+Only the touched nets are routed, and every other wire is held. In a scratch copy of the edited
+database every other net is made special, its wiring turned into special shapes, and its old
+global-route guides are cleared; the global and detailed routers then see fixed metal and route
+the touched nets alone. Their wiring is copied back into the edited database operation by
+operation, and the stage fails if any net outside the touched list differs from release 1.5's.
+No step adds, removes, moves, resizes or swaps a cell: there is no repair, threshold swap, antenna
+diode or filler insertion. The flow's final report and GDS steps follow. Equivalence pairs
+registers by name, so ``eco/match_names.py`` gives the patched synthesis the layout's names: the
+new register takes the used spare flop's instance name.
