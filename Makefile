@@ -10,6 +10,7 @@ ORFS_WORK ?= $(PROJECT_ROOT)/build/orfs
 # The checks of the final layout read the flow variant VARIANT (base unless a run is kept apart).
 VARIANT ?= base
 RESULTS = $(ORFS_WORK)/results/asap7/src_top/$(VARIANT)
+BASE_RESULTS = $(ORFS_WORK)/results/asap7/src_top/base
 PLATFORM_DIR := $(PROJECT_ROOT)/build/platform/asap7
 
 comma := ,
@@ -135,7 +136,7 @@ CHAINS_CTS = $(ORFS_WORK)/reports/asap7/src_top/$(VARIANT)/scan_chains_cts.txt
 VIEW_DIR ?= build/views
 
 .PHONY: hold-classes hold-classes-bad ir-spec ir-listed ir-spec-bad scan-shift-bad check-gds-layers clock-tt scan-shift-final views integration-tables signoff-checks signoff
-.PHONY: check-spares check-spares-bad
+.PHONY: check-spares check-spares-bad check-spares-used-bad
 
 check-gds-layers:
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(RESULTS)/6_final.gds
@@ -185,6 +186,11 @@ hold-classes-bad:
 	  echo "hold-classes-bad: the classes passed a hold buffer without load"; exit 1; fi
 	grep "^hold_classes: FAIL" build/hold_bad.log
 
+# SPARE_USED names the used-spare list of a metal-only change for the spare check.
+# Without it every spare must be unused, as in release 1.5. The bad inputs read release 1.6's list.
+SPARE_USED ?=
+ECO_USED_SPARES ?= eco/used_spares.tsv
+
 scan-shift-final:
 	SCAN_OUT=build/scan_final sh scripts/scan_shift.sh $(RESULTS)/6_final.odb $(CHAINS_CTS)
 
@@ -202,8 +208,8 @@ scan-shift-bad:
 SPARE_ODB ?= $(RESULTS)/6_final.odb
 SPARE_CHAINS ?= $(CHAINS_CTS)
 SPARE_OUT ?= build/spares
-SPARE_CHECK = SPARE_CHAINS=$(SPARE_CHAINS) SPARE_DONT_USE="$(DONT_USE)" \
-  openroad -no_init -threads 1 -exit scripts/check_spares.tcl
+SPARE_RUN = SPARE_DONT_USE="$(DONT_USE)" openroad -no_init -threads 1 -exit scripts/check_spares.tcl
+SPARE_CHECK = SPARE_CHAINS=$(SPARE_CHAINS) SPARE_USED=$(SPARE_USED) $(SPARE_RUN)
 
 check-spares:
 	mkdir -p $(SPARE_OUT)
@@ -226,6 +232,25 @@ check-spares-bad:
 	  grep -F -x -f $$bad.odb.reason $$bad.check.log || \
 	    { echo "check-spares-bad: $$fault did not fail for its reason"; grep "^FAIL" $$bad.check.log; exit 1; }; \
 	done
+
+# The check with the metal-only change's list on release 1.5's final database, where every listed
+# spare is still tied. It must fail, and only because each listed spare has an input on its
+# cluster's tie net or drives nothing.
+SPARE_USED_BAD = build/spares_used_bad
+check-spares-used-bad:
+	rm -rf $(SPARE_USED_BAD) && mkdir -p $(SPARE_USED_BAD)
+	if SPARE_ODB=$(BASE_RESULTS)/6_final.odb SPARE_CHAINS=$(ORFS_WORK)/reports/asap7/src_top/base/scan_chains_cts.txt \
+	  SPARE_USED=$(ECO_USED_SPARES) SPARE_OUT=$(SPARE_USED_BAD) $(SPARE_RUN) > $(SPARE_USED_BAD)/check.log 2>&1; then \
+	  echo "check-spares-used-bad: the check passed spares that are still tied"; exit 1; fi
+	grep -E "^spares: (listed|wired|.*used)|^check_spares" $(SPARE_USED_BAD)/check.log
+	awk -F '\t' 'FNR == NR { if (NF == 4 && $$1 != "instance" && $$1 !~ /^#/) tie[$$1] = "spare_" $$2 "_lo"; next } \
+	  /^wired: [^ ]+\/[^ ]+ is on the tie net [^ ]+$$/ { name = $$0; sub(/^wired: /, "", name); sub(/\/.*/, "", name); \
+	    split($$0, word, " "); if ((name in tie) && tie[name] == word[length(word)]) { tied[name] = 1; next } } \
+	  /^wired: [^ ]+ drives no load$$/ { split($$0, word, " "); if (word[2] in tie) next } \
+	  { print "check-spares-used-bad: other failure: " $$0; bad = 1 } \
+	  END { for (name in tie) if (!(name in tied)) { print "check-spares-used-bad: " name " not failed as tied"; bad = 1 } \
+	    if (!bad) printf "check-spares-used-bad: each of the %d listed spares fails on its tie net\n", length(tie); exit bad }' \
+	  $(ECO_USED_SPARES) $(SPARE_USED_BAD)/failures.txt
 
 # Static IR drop with the specification's macro power (1.5 and 4 mW in place of the macros' own),
 # on the instance power of the last full sign-off run (build/signoff/src_top/power/instances.tsv),

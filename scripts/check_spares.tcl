@@ -79,7 +79,15 @@ if {$dont_use eq ""} {
   finish
 }
 
-foreach path [list $odb_file $chains_file] {
+# Spares wired in by a metal-only change are listed in SPARE_USED, one row each.
+set used_file [setting SPARE_USED ""]
+set inputs [list $odb_file $chains_file]
+if {$used_file ne ""} {
+  set items [linsert $items 2 listed wired]
+  lappend inputs $used_file
+}
+
+foreach path $inputs {
   if {![file readable $path] || [file size $path] == 0} {
     fail read "cannot read $path"
   }
@@ -87,6 +95,43 @@ foreach path [list $odb_file $chains_file] {
 }
 if {[dict size $failures]} {
   finish
+}
+
+# USED SPARES
+set listed [dict create]
+if {$used_file ne ""} {
+  set file [open $used_file]
+  set header ""
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] eq "" || [string match #* $line]} {
+      continue
+    }
+    set fields [split $line "\t"]
+    if {$header eq ""} {
+      set header $fields
+      if {$header ne {instance cluster master use}} {
+        fail read "$used_file: header is \"$line\", expected instance, cluster, master and use"
+      }
+      continue
+    }
+    if {[llength $fields] != 4 || [lsearch -exact [lmap field $fields {string trim $field}] ""] >= 0} {
+      fail read "$used_file: bad row \"$line\", expected four tab-separated fields"
+      continue
+    }
+    lassign $fields name cluster master use
+    if {[dict exists $listed $name]} {
+      fail read "$used_file lists $name twice"
+    }
+    dict set listed $name [list $cluster $master $use]
+  }
+  close $file
+  if {[dict size $listed] == 0} {
+    fail read "$used_file lists no spare"
+  }
+  puts "spares: [dict size $listed] spares listed as used in $used_file"
+  if {[dict size $failures]} {
+    finish
+  }
 }
 
 # CELL MODELS
@@ -280,6 +325,38 @@ foreach cluster $expected {
 puts [format "spares: %d clusters of %d, %d cells, %.3f um2" \
   [llength $clusters] [llength $expected] [llength $spares] $area]
 
+# LISTED SPARES
+# A listed spare keeps its cell and master, since the change is in metal alone.
+set used [dict create]
+set used_clusters [dict create]
+dict for {name row} $listed {
+  lassign $row cluster master use
+  checked listed
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fail listed "$name is listed as used, but the database has no such cell"
+    continue
+  }
+  if {![regexp "^spare_(.+)_($kind_pattern)_(\[0-9\]+)\$" $name -> name_cluster kind index]
+      || $name_cluster ni $expected} {
+    fail listed "$name is listed as used, but it is not a spare cell"
+    continue
+  }
+  if {$cluster ne $name_cluster} {
+    fail listed "$name is listed in cluster $cluster, but its name gives $name_cluster"
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    fail listed "$name is [[$inst getMaster] getName], listed as $master"
+  }
+  dict set used $name $inst
+  dict incr used_clusters $name_cluster
+}
+if {[dict size $listed]} {
+  puts "spares: [dict size $used] used spares in [dict size $used_clusters] clusters\
+    ([join [lmap {cluster count} $used_clusters {string cat $cluster " " $count}] ", "]),\
+    [expr {[llength $clusters] - [dict size $used_clusters]}] clusters whole"
+}
+
 # MASTERS
 set kind_masters [dict create]
 dict for {cluster list} $members {
@@ -449,6 +526,9 @@ foreach cluster $clusters {
   set allowed [dict create]
   foreach member [dict get $members $cluster] {
     lassign $member kind index inst
+    if {[dict exists $used [$inst getName]]} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       set pin "[$inst getName]/[$mterm getName]"
@@ -479,7 +559,7 @@ foreach cluster $clusters {
   if {$tie ne "NULL"} {
     foreach iterm [$tie getITerms] {
       set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      if {![dict exists $allowed $pin]} {
+      if {![dict exists $allowed $pin] && ![dict exists $used [[$iterm getInst] getName]]} {
         fail tie "$tie_name also reaches $pin"
       }
     }
@@ -489,8 +569,67 @@ foreach cluster $clusters {
   }
 }
 
+# WIRED SPARES
+# A tie net is one driven by a TIEHI or TIELO, the clusters' own and the logic's alike.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc is_tie {net} {
+  set driver [driver_of $net]
+  return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+}
+
+if {[dict size $listed]} {
+  set wiring [open $out_dir/used.tsv w]
+  puts $wiring "instance\tpin\tnet"
+}
+dict for {name inst} $used {
+  checked wired
+  set loaded 0
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin "$name/[$mterm getName]"
+    set net [$iterm getNet]
+    puts $wiring "$name\t[$mterm getName]\t[expr {$net eq "NULL" ? "" : [$net getName]}]"
+    if {[$mterm getIoType] eq "INPUT"} {
+      if {$net eq "NULL"} {
+        fail wired "$pin is unconnected"
+      } elseif {[is_tie $net]} {
+        fail wired "$pin is on the tie net [$net getName]"
+      } elseif {[driver_of $net] eq "NULL" && [lsearch [lmap bterm [$net getBTerms] {$bterm getIoType}] INPUT] < 0} {
+        fail wired "$pin is on [$net getName], which has no driver"
+      }
+    } elseif {$net ne "NULL"} {
+      if {[is_tie $net]} {
+        fail wired "$pin drives the tie net [$net getName]"
+      } elseif {[loads_of $net] > 0} {
+        set loaded 1
+      }
+    }
+  }
+  if {!$loaded} {
+    fail wired "$name drives no load"
+  }
+}
+if {[dict size $listed]} {
+  close $wiring
+}
+
 # CHAINS
+# A used flop is placed in its chain by the change, and the scan check judges its place.
 foreach inst $spares {
+  if {[dict exists $used [$inst getName]]} {
+    continue
+  }
   checked chains
   if {[dict exists $chained [$inst getName]]} {
     fail chains "[$inst getName] is in the chain report"
@@ -583,7 +722,7 @@ puts "spares: flops on register leaves: [expr {[dict size $leaves] ? $leaves : "
 foreach cluster $clusters {
   foreach member [dict get $members $cluster] {
     lassign $member kind index inst
-    if {$kind eq "sdff"} {
+    if {$kind eq "sdff" || [dict exists $used [$inst getName]]} {
       continue
     }
     checked dont_touch
@@ -615,46 +754,71 @@ foreach cluster $clusters {
 close $report
 
 # Nearest cluster of each cell
-set farthest -1.0
-set farthest_cell ""
-set farthest_cluster ""
-set measured 0
+proc farthest_cell {centres} {
+  set block [ord::get_db_block]
+  set farthest -1.0
+  set farthest_cell ""
+  set farthest_cluster ""
+  set measured 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match spare_* [$inst getName]] || [$master isBlock] || ![$inst isPlaced]
+        || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
+        || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+      continue
+    }
+    incr measured
+    lassign [centre $inst] x y
+    set nearest -1.0
+    foreach {cluster centre_x centre_y} $centres {
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$nearest < 0 || $distance < $nearest} {
+        set nearest $distance
+        set nearest_cluster $cluster
+      }
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_cell [$inst getName]
+      set farthest_cluster $nearest_cluster
+    }
+  }
+  return [list $measured $farthest $farthest_cell $farthest_cluster]
+}
+
 if {[llength $centres] == 0} {
   fail distance "no cluster to measure from"
   finish
 }
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[string match spare_* [$inst getName]] || [$master isBlock] || ![$inst isPlaced]
-      || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
-      || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
-    continue
-  }
-  incr measured
-  checked distance
-  lassign [centre $inst] x y
-  set nearest -1.0
-  foreach {cluster centre_x centre_y} $centres {
-    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-    if {$nearest < 0 || $distance < $nearest} {
-      set nearest $distance
-      set nearest_cluster $cluster
-    }
-  }
-  if {$nearest > $farthest} {
-    set farthest $nearest
-    set farthest_cell [$inst getName]
-    set farthest_cluster $nearest_cluster
-  }
-}
+lassign [farthest_cell $centres] measured farthest farthest_cell farthest_cluster
 if {$measured == 0} {
   fail distance "no placed standard cell to measure"
 } else {
+  dict incr checked distance $measured
   puts [format "spares: farthest of %d cells is %s, %.2f um from cluster %s" \
     $measured $farthest_cell $farthest $farthest_cluster]
   if {$farthest > 30.0} {
     fail distance [format "%s is %.2f um from the nearest cluster (%s), over 30 um" \
       $farthest_cell $farthest $farthest_cluster]
+  }
+}
+
+# The placement is frozen by a metal-only change, so the limit stays on every cluster. The
+# figure for the clusters left whole tells how far the next change may have to reach.
+if {[dict size $listed]} {
+  set whole {}
+  foreach {cluster centre_x centre_y} $centres {
+    if {![dict exists $used_clusters $cluster]} {
+      lappend whole $cluster $centre_x $centre_y
+    }
+  }
+  if {[llength $whole] == 0} {
+    fail distance "no whole cluster left"
+  } else {
+    lassign [farthest_cell $whole] measured farthest farthest_cell farthest_cluster
+    puts [format "spares: whole clusters only (%d without a used spare): farthest of %d cells is %s, %.2f um from cluster %s%s" \
+      [expr {[llength $whole] / 3}] $measured $farthest_cell $farthest $farthest_cluster \
+      [expr {$farthest > 30.0 ? ", beyond the 30 um aim" : ""}]]
   }
 }
 
