@@ -136,7 +136,7 @@ CHAINS_CTS = $(ORFS_WORK)/reports/asap7/src_top/$(VARIANT)/scan_chains_cts.txt
 VIEW_DIR ?= build/views
 
 .PHONY: hold-classes hold-classes-bad ir-spec ir-listed ir-spec-bad scan-shift-bad check-gds-layers clock-tt scan-shift-final views integration-tables signoff-checks signoff
-.PHONY: check-spares check-spares-bad check-spares-used-bad
+.PHONY: check-spares check-spares-bad check-spares-used-bad scan-shift-used-bad
 
 check-gds-layers:
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(RESULTS)/6_final.gds
@@ -186,13 +186,13 @@ hold-classes-bad:
 	  echo "hold-classes-bad: the classes passed a hold buffer without load"; exit 1; fi
 	grep "^hold_classes: FAIL" build/hold_bad.log
 
-# SPARE_USED names the used-spare list of a metal-only change for the spare check.
+# SPARE_USED names the used-spare list of a metal-only change for the scan and spare checks.
 # Without it every spare must be unused, as in release 1.5. The bad inputs read release 1.6's list.
 SPARE_USED ?=
 ECO_USED_SPARES ?= eco/used_spares.tsv
 
 scan-shift-final:
-	SCAN_OUT=build/scan_final sh scripts/scan_shift.sh $(RESULTS)/6_final.odb $(CHAINS_CTS)
+	SPARE_USED=$(SPARE_USED) SCAN_OUT=build/scan_final sh scripts/scan_shift.sh $(RESULTS)/6_final.odb $(CHAINS_CTS)
 
 # The shift test on a chain report with 20 flops of chain 0 in reverse order: it must fail.
 scan-shift-bad:
@@ -202,6 +202,20 @@ scan-shift-bad:
 	  > build/scan_bad.log 2>&1; then echo "scan-shift-bad: the shift test passed a mis-ordered chain"; exit 1; fi
 	grep -E "^order:|^SCAN" build/scan_bad.log
 	grep -q "^order: .* FAIL" build/scan_bad.log
+
+# The shift test on the metal-only change's layout with its used spare flop left out of the chain
+# report, the later flops renumbered as before the splice: it must fail on the missing flop.
+ECO_CHAINS = $(ORFS_WORK)/reports/asap7/src_top/eco/scan_chains_cts.txt
+scan-shift-used-bad:
+	rm -rf build/scan_used_bad && mkdir -p build/scan_used_bad
+	flop=$$(awk -F '\t' '$$4 ~ /^scan chain [0-9]+ after / { print $$1; exit }' $(ECO_USED_SPARES)); \
+	  [ -n "$$flop" ] || { echo "scan-shift-used-bad: no spliced flop in $(ECO_USED_SPARES)"; exit 1; }; \
+	  python3 scripts/drop_chain_flop.py $(ECO_CHAINS) build/scan_used_bad/chains.txt $$flop || exit 1; \
+	  if SPARE_USED=$(ECO_USED_SPARES) SCAN_OUT=build/scan_used_bad sh scripts/scan_shift.sh \
+	    $(ECO_RESULTS)/6_final.odb build/scan_used_bad/chains.txt > build/scan_used_bad.log 2>&1; then \
+	    echo "scan-shift-used-bad: the shift test passed a chain report without $$flop"; exit 1; fi; \
+	  grep "^scan_shift" build/scan_used_bad.log; \
+	  grep -q -x -F "scan_shift: used spare flop $$flop is not in the chain report" build/scan_used_bad.log
 
 # Spare clusters of a database against the insertion's conventions. The chain report must be the
 # one of the same stage (scan_chains.txt before the tree, scan_chains_cts.txt after it).
