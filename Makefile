@@ -72,11 +72,13 @@ final: platform
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff_early
 
+# The metal-only change has no placement of its own, so its final layout is held to release
+# 1.5's floorplan: make check-floorplan VARIANT=eco PLACED_STAGE=6_final.
 PLACED_STAGE ?= 3_place
 PLACED_CHAINS ?= $(ORFS_WORK)/reports/asap7/src_top/$(VARIANT)/scan_chains.txt
 OUTLINE_DIE = $(shell sed -n 's/^export OUTLINE_DIE = //p' flow/config.mk)
 check-floorplan:
-	OUTLINE_DIE="$(OUTLINE_DIE)" FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/$(PLACED_STAGE).odb \
+	OUTLINE_DIE="$(OUTLINE_DIE)" FLOORPLAN_ODB=$(BASE_RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/$(PLACED_STAGE).odb \
 	SCAN_CHAINS=$(PLACED_CHAINS) \
 	openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
@@ -361,7 +363,7 @@ integration-tables:
 
 # The sign-off run and the project's own checks of the final layout, each run whatever the others gave.
 signoff-checks:
-	sh scripts/signoff_checks.sh
+	sh scripts/signoff_checks.sh $(VARIANT)
 
 # From a clean checkout: the flow to GDS at SIGNOFF_CORES threads, then every check.
 signoff:

@@ -1,12 +1,16 @@
 #!/bin/sh
-# The sign-off run and the project's own checks of the final layout. Each runs whatever the
-# others gave; the summary lists each one's result, and the script fails if any failed. signoff's
-# verdict OPEN (every failure on the pending list) counts as run, not as passed.
+# The sign-off run and the project's own checks of the final layout of one flow variant: base
+# (release 1.5, signoff/src_top.toml) or eco (the metal-only change, signoff/src_top_eco.toml).
+# Each runs whatever the others gave; the summary lists each one's result, and the script fails
+# if any failed. signoff's verdict OPEN (every failure on the pending list) counts as run, not as
+# passed.
 cd "$(dirname "$0")/.."
-variant=base
-name=src_top
-design=design.json
-placed=3_place
+variant=${1:-base}
+case $variant in
+  base) name=src_top; design=design.json; placed=3_place; used= ;;
+  eco) name=src_top_eco; design=eco/design.json; placed=6_final; used=eco/used_spares.tsv ;;
+  *) echo "signoff_checks: unknown variant $variant"; exit 2 ;;
+esac
 mkdir -p build
 summary=build/signoff_checks_$variant.txt
 : > $summary
@@ -27,12 +31,18 @@ step() {
   echo "$result $step_name" >> $summary
 }
 
+# The change's RTL and bench are made again from the committed patches, so that sign-off and
+# the probes read exactly what the repository holds.
+if [ $variant = eco ]; then
+  step eco-src make eco-src
+fi
+
 step signoff signoff run signoff/$name.toml --out build/signoff/$name
 grep -E "^SIGNOFF" build/check_${variant}_signoff.log >> $summary || echo "FAIL signoff printed no verdict" >> $summary
 step gds-layers make check-gds-layers VARIANT=$variant
 step clock-tt make clock-tt VARIANT=$variant
-step scan-shift make scan-shift-final VARIANT=$variant
-step spares make check-spares VARIANT=$variant SPARE_OUT=build/spares_$variant
+step scan-shift make scan-shift-final VARIANT=$variant SPARE_USED=$used
+step spares make check-spares VARIANT=$variant SPARE_OUT=build/spares_$variant SPARE_USED=$used
 step ir-spec env IR_ODB=build/orfs/results/asap7/src_top/$variant/6_final.odb \
   IR_POWER_FILE=build/signoff/$name/power/instances.tsv IR_CONFIG=signoff/$name.toml \
   make ir-spec IR_SPEC_DIR=build/ir_spec_$variant
