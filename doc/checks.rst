@@ -5,7 +5,10 @@ Project checks
 measure, and the last column of the table gives the bad input on which each was seen to fail.
 ``make ci`` runs the checks that need no final layout. ``make signoff`` runs the checks of the
 final layout after sign-off (GDS layers, clock at TT, scan shift, IR drop, floorplan, SLVT share
-and the probes). The power, mutant, view and input-hold checks are run by hand on a build.
+and the probes). ``make signoff-checks VARIANT=eco`` runs the same checks on the metal-only change
+of release 1.6, with its own sign-off configuration, and the scan and spare checks read its list
+of used spares (``eco/used_spares.tsv``). The power, mutant, view and input-hold checks are run by
+hand on a build.
 
 Checks
 ------
@@ -38,21 +41,33 @@ Checks
    * - ``scripts/scan_shift.sh``
      - shifts patterns through all 16 chains, then reads the output of each flip-flop by name
        and compares the order with the chain report. The spare flops are counted apart from the
-       chained ones, must not be named in the chain report, and must read 1 on QN after the shift
+       chained ones, must not be named in the chain report, and must read 1 on QN after the shift.
+       With a used-spare list (``SPARE_USED``), a spare flop whose row reads "scan chain N after
+       P" must stand right after P in chain N of the report, one inversion on, and is read as a
+       chained flop, so that its inversion is expected on every later flop and on ``scan_out``
      - ``make scan-shift``, ``make scan-shift-final``
      - a chain report with 20 flops of chain 0 reversed, 18 mismatches (``make
-       scan-shift-bad``), a chain report that names a spare flop, and a tree database with one
-       spare flop's CLK open (QN 0)
+       scan-shift-bad``), a chain report that names a spare flop, a tree database with one
+       spare flop's CLK open (QN 0), and release 1.6's chain report without its used flop
+       ``spare_ahb0_sdff_0`` (``make scan-shift-used-bad``). A test copy of release 1.5 with a
+       spare flop spliced into chain 15, whose report left its inversion off the later flops,
+       failed on all 731 bits of that chain
    * - ``scripts/check_spares.tcl``
      - the 48 spare clusters, each whole, with one LVT master for each function (the chains'
        flop, the hold buffers' master, the smallest allowed cell of the Liberty function). The
        inputs are on the cluster's tie net alone, the outputs drive nothing, no spare is in a
        chain, the flops hang on an ungated register leaf of their clock port and the other spares
-       are dont_touch. Every placed standard cell lies within 30 um (x plus y) of a cluster centre
+       are dont_touch. Every placed standard cell lies within 30 um (x plus y) of a cluster centre.
+       With a used-spare list, each listed spare must exist with its listed master and be wired,
+       with no input open or on a tie net and its output loaded, and a listed flop must still hang
+       on an ungated leaf. The other spares are held to the rules above, and the farthest cell is
+       also reported for the clusters that have no used spare
      - ``make check-spares``, a step of ``make signoff``
      - copies with a spare input moved to a logic net, cluster g34 removed and a spare flop's CLK
-       open, each failing for its own reason (``make check-spares-bad``), and the placed
-       database, whose flops hang on the ``clk`` port before the tree
+       open, each failing for its own reason (``make check-spares-bad``), the placed database,
+       whose flops hang on the ``clk`` port before the tree, and release 1.6's list on release
+       1.5's final database, where each of the 19 listed spares fails on its tie net and nothing
+       else fails (``make check-spares-used-bad``)
    * - ``scripts/check_gds_layers.py``
      - counts the shapes of the GDS on each layer of the kit's stack and fails on any above M7
      - ``make check-gds-layers``, its test in ``make unit``
@@ -275,6 +290,10 @@ Spare cells
   ``spare_`` names.
 * A metal-only fix has not been made on release 1.5, so the procedure in the *Integration
   notes*, section Spare cells, has not been exercised.
+* With a used-spare list the 30 um limit is still judged from every cluster centre, because a
+  metal-only change moves no cell. The farthest cell from the clusters left whole is reported
+  but held to no limit. A listed spare counts as tied when any input is on a net driven by a
+  TIEHI or TIELO, so a change that ties a spare input to a constant will fail the check.
 
 Verification
 ~~~~~~~~~~~~
