@@ -10,6 +10,7 @@ ORFS_WORK ?= $(PROJECT_ROOT)/build/orfs
 # The checks of the final layout read the flow variant VARIANT (base unless a run is kept apart).
 VARIANT ?= base
 RESULTS = $(ORFS_WORK)/results/asap7/src_top/$(VARIANT)
+BASE_RESULTS = $(ORFS_WORK)/results/asap7/src_top/base
 PLATFORM_DIR := $(PROJECT_ROOT)/build/platform/asap7
 
 comma := ,
@@ -71,11 +72,13 @@ final: platform
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff_early
 
+# The metal-only change has no placement of its own, so its final layout is held to release
+# 1.5's floorplan: make check-floorplan VARIANT=eco PLACED_STAGE=6_final.
 PLACED_STAGE ?= 3_place
 PLACED_CHAINS ?= $(ORFS_WORK)/reports/asap7/src_top/$(VARIANT)/scan_chains.txt
 OUTLINE_DIE = $(shell sed -n 's/^export OUTLINE_DIE = //p' flow/config.mk)
 check-floorplan:
-	OUTLINE_DIE="$(OUTLINE_DIE)" FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/$(PLACED_STAGE).odb \
+	OUTLINE_DIE="$(OUTLINE_DIE)" FLOORPLAN_ODB=$(BASE_RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/$(PLACED_STAGE).odb \
 	SCAN_CHAINS=$(PLACED_CHAINS) \
 	openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
@@ -135,7 +138,7 @@ CHAINS_CTS = $(ORFS_WORK)/reports/asap7/src_top/$(VARIANT)/scan_chains_cts.txt
 VIEW_DIR ?= build/views
 
 .PHONY: hold-classes hold-classes-bad ir-spec ir-listed ir-spec-bad scan-shift-bad check-gds-layers clock-tt scan-shift-final views integration-tables signoff-checks signoff
-.PHONY: check-spares check-spares-bad
+.PHONY: check-spares check-spares-bad check-spares-used-bad scan-shift-used-bad
 
 check-gds-layers:
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(RESULTS)/6_final.gds
@@ -210,8 +213,13 @@ path-compare:
 	  { cat $(COMPARE_OUT)/compare.txt; exit 1; }
 	cat $(COMPARE_OUT)/compare.txt
 
+# SPARE_USED names the used-spare list of a metal-only change for the scan and spare checks.
+# Without it every spare must be unused, as in release 1.5. The bad inputs read release 1.6's list.
+SPARE_USED ?=
+ECO_USED_SPARES ?= eco/used_spares.tsv
+
 scan-shift-final:
-	SCAN_OUT=build/scan_final sh scripts/scan_shift.sh $(RESULTS)/6_final.odb $(CHAINS_CTS)
+	SPARE_USED=$(SPARE_USED) SCAN_OUT=build/scan_final sh scripts/scan_shift.sh $(RESULTS)/6_final.odb $(CHAINS_CTS)
 
 # The shift test on a chain report with 20 flops of chain 0 in reverse order: it must fail.
 scan-shift-bad:
@@ -222,13 +230,27 @@ scan-shift-bad:
 	grep -E "^order:|^SCAN" build/scan_bad.log
 	grep -q "^order: .* FAIL" build/scan_bad.log
 
+# The shift test on the metal-only change's layout with its used spare flop left out of the chain
+# report, the later flops renumbered as before the splice: it must fail on the missing flop.
+ECO_CHAINS = $(ORFS_WORK)/reports/asap7/src_top/eco/scan_chains_cts.txt
+scan-shift-used-bad:
+	rm -rf build/scan_used_bad && mkdir -p build/scan_used_bad
+	flop=$$(awk -F '\t' '$$4 ~ /^scan chain [0-9]+ after / { print $$1; exit }' $(ECO_USED_SPARES)); \
+	  [ -n "$$flop" ] || { echo "scan-shift-used-bad: no spliced flop in $(ECO_USED_SPARES)"; exit 1; }; \
+	  python3 scripts/drop_chain_flop.py $(ECO_CHAINS) build/scan_used_bad/chains.txt $$flop || exit 1; \
+	  if SPARE_USED=$(ECO_USED_SPARES) SCAN_OUT=build/scan_used_bad sh scripts/scan_shift.sh \
+	    $(ECO_RESULTS)/6_final.odb build/scan_used_bad/chains.txt > build/scan_used_bad.log 2>&1; then \
+	    echo "scan-shift-used-bad: the shift test passed a chain report without $$flop"; exit 1; fi; \
+	  grep "^scan_shift" build/scan_used_bad.log; \
+	  grep -q -x -F "scan_shift: used spare flop $$flop is not in the chain report" build/scan_used_bad.log
+
 # Spare clusters of a database against the insertion's conventions. The chain report must be the
 # one of the same stage (scan_chains.txt before the tree, scan_chains_cts.txt after it).
 SPARE_ODB ?= $(RESULTS)/6_final.odb
 SPARE_CHAINS ?= $(CHAINS_CTS)
 SPARE_OUT ?= build/spares
-SPARE_CHECK = SPARE_CHAINS=$(SPARE_CHAINS) SPARE_DONT_USE="$(DONT_USE)" \
-  openroad -no_init -threads 1 -exit scripts/check_spares.tcl
+SPARE_RUN = SPARE_DONT_USE="$(DONT_USE)" openroad -no_init -threads 1 -exit scripts/check_spares.tcl
+SPARE_CHECK = SPARE_CHAINS=$(SPARE_CHAINS) SPARE_USED=$(SPARE_USED) $(SPARE_RUN)
 
 check-spares:
 	mkdir -p $(SPARE_OUT)
@@ -251,6 +273,25 @@ check-spares-bad:
 	  grep -F -x -f $$bad.odb.reason $$bad.check.log || \
 	    { echo "check-spares-bad: $$fault did not fail for its reason"; grep "^FAIL" $$bad.check.log; exit 1; }; \
 	done
+
+# The check with the metal-only change's list on release 1.5's final database, where every listed
+# spare is still tied. It must fail, and only because each listed spare has an input on its
+# cluster's tie net or drives nothing.
+SPARE_USED_BAD = build/spares_used_bad
+check-spares-used-bad:
+	rm -rf $(SPARE_USED_BAD) && mkdir -p $(SPARE_USED_BAD)
+	if SPARE_ODB=$(BASE_RESULTS)/6_final.odb SPARE_CHAINS=$(ORFS_WORK)/reports/asap7/src_top/base/scan_chains_cts.txt \
+	  SPARE_USED=$(ECO_USED_SPARES) SPARE_OUT=$(SPARE_USED_BAD) $(SPARE_RUN) > $(SPARE_USED_BAD)/check.log 2>&1; then \
+	  echo "check-spares-used-bad: the check passed spares that are still tied"; exit 1; fi
+	grep -E "^spares: (listed|wired|.*used)|^check_spares" $(SPARE_USED_BAD)/check.log
+	awk -F '\t' 'FNR == NR { if (NF == 4 && $$1 != "instance" && $$1 !~ /^#/) tie[$$1] = "spare_" $$2 "_lo"; next } \
+	  /^wired: [^ ]+\/[^ ]+ is on the tie net [^ ]+$$/ { name = $$0; sub(/^wired: /, "", name); sub(/\/.*/, "", name); \
+	    split($$0, word, " "); if ((name in tie) && tie[name] == word[length(word)]) { tied[name] = 1; next } } \
+	  /^wired: [^ ]+ drives no load$$/ { split($$0, word, " "); if (word[2] in tie) next } \
+	  { print "check-spares-used-bad: other failure: " $$0; bad = 1 } \
+	  END { for (name in tie) if (!(name in tied)) { print "check-spares-used-bad: " name " not failed as tied"; bad = 1 } \
+	    if (!bad) printf "check-spares-used-bad: each of the %d listed spares fails on its tie net\n", length(tie); exit bad }' \
+	  $(ECO_USED_SPARES) $(SPARE_USED_BAD)/failures.txt
 
 # Static IR drop with the specification's macro power (1.5 and 4 mW in place of the macros' own),
 # on the instance power of the last full sign-off run (build/signoff/src_top/power/instances.tsv),
@@ -347,7 +388,7 @@ integration-tables:
 
 # The sign-off run and the project's own checks of the final layout, each run whatever the others gave.
 signoff-checks:
-	sh scripts/signoff_checks.sh
+	sh scripts/signoff_checks.sh $(VARIANT)
 
 # From a clean checkout: release 1.5's flow to GDS and release 1.6's change in metal on its final
 # database, at SIGNOFF_CORES threads, then every check of both layouts.
