@@ -438,7 +438,7 @@ eco-synth: eco-src platform
 ECO_WORK = build/eco/metal
 ECO_REPORTS = $(ORFS_WORK)/reports/asap7/src_top/eco
 
-.PHONY: eco-metal eco-metal-bad eco-final eco-names
+.PHONY: eco-metal eco-metal-bad eco-final eco-names eco-paths eco-equiv-edit
 eco-metal: platform
 	rm -rf $(ECO_WORK) $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_*
 	mkdir -p $(ECO_WORK) $(ECO_RESULTS) $(ECO_REPORTS)
@@ -474,6 +474,28 @@ eco-metal-bad: platform
 
 eco-final:
 	$(ECO_ORFS) do-finish do-gds
+
+# Setup and hold of every endpoint that the change made or rewired, in both modes, with the eco
+# sign-off's SS and FF parasitics. The stage has no hold step of its own: this is where a new
+# path would show one to be needed.
+ECO_PATHS = build/eco/paths
+eco-paths:
+	rm -rf $(ECO_PATHS) && mkdir -p $(ECO_PATHS)
+	for mode in func shift; do for corner in slow fast; do \
+	  spef=build/signoff/src_top_eco/parasitics/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
+	  SLACK_ODB=$(ECO_RESULTS)/6_final.odb SLACK_SDC="constraints/src_top_$$mode.sdc constraints/src_top_ports.sdc" \
+	    SLACK_CORNER=$$corner SLACK_SPEF=$$spef SLACK_OUT=$(ECO_PATHS)/$${mode}_$$corner.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	    FLOW_DIR=flow openroad -no_init -exit -threads 2 scripts/endpoint_slack.tcl > $(ECO_PATHS)/$${mode}_$$corner.log 2>&1 || \
+	    { tail -n 20 $(ECO_PATHS)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 eco/new_paths.py --used eco/used_spares.tsv --chains $(ECO_REPORTS)/scan_chains_cts.txt \
+	  --ports 'hrdata[3],hrdata[4],hrdata[5],irq' $(ECO_PATHS)/func_slow.txt $(ECO_PATHS)/func_fast.txt \
+	  $(ECO_PATHS)/shift_slow.txt $(ECO_PATHS)/shift_fast.txt
+
+# equiv of the edited database before routing, as the first trial ran it: it lists what is still
+# unproved before any route is made.
+eco-equiv-edit:
+	signoff run signoff/src_top_eco.toml --only equiv -D final=5_1_edit --out build/eco/equiv_edit
 
 # The patched synthesis with the layout's register names, for equiv (signoff/src_top_eco.toml).
 eco-names:

@@ -17,17 +17,17 @@ src_top,timed_endpoints,38679
 src_top,wire_length_um,472606
 src_top_eco,bench_coefficients_per_cycle,3.765
 src_top_eco,bench_cycles,26525
-src_top_eco,cell_area_um2,11185.1
+src_top_eco,cell_area_um2,11082.6
 src_top_eco,core_area_um2,32300.9
 src_top_eco,die_area_um2,33886.4
 src_top_eco,die_aspect_ratio,1.6
-src_top_eco,excepted_endpoints,9290
+src_top_eco,excepted_endpoints,9276
 src_top_eco,exceptions,16
-src_top_eco,hold_slack_ns,0.006151
+src_top_eco,hold_slack_ns,0.005765
 src_top_eco,max_delays_ns,1
 src_top_eco,period_ns,1
-src_top_eco,power_mw,54.3041
-src_top_eco,setup_slack_ns,0.03684
-src_top_eco,synth_cells,85488
-src_top_eco,timed_endpoints,38461
-src_top_eco,wire_length_um,483273
+src_top_eco,power_mw,47.241
+src_top_eco,setup_slack_ns,0.018336
+src_top_eco,synth_cells,80465
+src_top_eco,timed_endpoints,38683
+src_top_eco,wire_length_um,472966

@@ -52,6 +52,9 @@ step ir-listed env IR_ODB=build/orfs/results/asap7/src_top/$variant/6_final.odb 
 step floorplan make check-floorplan VARIANT=$variant PLACED_STAGE=$placed
 step slvt-share make check-vt VT_STAGE=6_final VARIANT=$variant
 step probes make probes DESIGN_JSON=$design PROBE_OUT=build/probes_$variant
+if [ $variant = eco ]; then
+  step new-paths make eco-paths
+fi
 
 echo "=== $variant summary"
 cat $summary
