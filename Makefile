@@ -486,32 +486,32 @@ eco-bench: eco-src
 
 # The patched bench's interrupt runs on the patched tree with release 1.5's AHB slave: must fail,
 # and only on the ID, CTRL bit 3 and irq.
-ECO_BAD = build/eco_bench_bad
+ECO_BENCH_BAD = build/eco_bench_bad
 ECO_BAD_RUNS = "+test=core_reset_irq" "+test=registers +then=core_reset_irq"
 
 eco-bench-bad: eco-src
-	rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
-	cp -r $(ECO_SRC)/rtl $(ECO_BAD)/rtl
-	cp rtl/src_ahb_regs.sv $(ECO_BAD)/rtl/
-	! cmp -s $(ECO_SRC)/rtl/src_ahb_regs.sv $(ECO_BAD)/rtl/src_ahb_regs.sv
+	rm -rf $(ECO_BENCH_BAD) && mkdir -p $(ECO_BENCH_BAD)
+	cp -r $(ECO_SRC)/rtl $(ECO_BENCH_BAD)/rtl
+	cp rtl/src_ahb_regs.sv $(ECO_BENCH_BAD)/rtl/
+	! cmp -s $(ECO_SRC)/rtl/src_ahb_regs.sv $(ECO_BENCH_BAD)/rtl/src_ahb_regs.sv
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
-	  --x-assign unique --x-initial unique -j 4 --top-module src_tb -Mdir $(ECO_BAD)/obj -o bench \
+	  --x-assign unique --x-initial unique -j 4 --top-module src_tb -Mdir $(ECO_BENCH_BAD)/obj -o bench \
 	  sim/fakeram7_128x64.sv sim/fakeram_256x128.sv \
 	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	  $(addprefix $(ECO_BAD)/,$(RTL_FILES)) $(ECO_SRC)/tb/src_tb.sv > $(ECO_BAD)/build.log 2>&1
+	  $(addprefix $(ECO_BENCH_BAD)/,$(RTL_FILES)) $(ECO_SRC)/tb/src_tb.sv > $(ECO_BENCH_BAD)/build.log 2>&1
 	for run in $(ECO_BAD_RUNS); do \
-	  log=$(ECO_BAD)/$$(echo $$run | tr -d '+' | tr ' ' ',').log; \
-	  $(ECO_BAD)/obj/bench $$run +period_ns=1 > $$log 2>&1; \
+	  log=$(ECO_BENCH_BAD)/$$(echo $$run | tr -d '+' | tr ' ' ',').log; \
+	  $(ECO_BENCH_BAD)/obj/bench $$run +period_ns=1 > $$log 2>&1; \
 	  if grep -q "BENCH PASS" $$log || ! grep -q "BENCH FAIL" $$log; then \
 	    echo "eco-bench-bad: $$run did not fail on release 1.5's slave"; exit 1; fi; \
 	  if grep "BENCH FAIL" $$log | grep -v -E ": (ID|CTRL|irq|stopped after)|irq "; then \
 	    echo "eco-bench-bad: $$run failed for another reason"; exit 1; fi; \
 	done
-	grep -h "BENCH FAIL" $(ECO_BAD)/*.log
-	grep -q "BENCH FAIL core_reset_irq: ID reads revision 1" $(ECO_BAD)/test=core_reset_irq.log
-	grep -q "BENCH FAIL core_reset_irq: CTRL read-back" $(ECO_BAD)/test=core_reset_irq.log
-	grep -q "BENCH FAIL core_reset_irq: irq low after CTRL bit 3 was set" $(ECO_BAD)/test=core_reset_irq.log
-	grep -q "BENCH FAIL registers: CTRL written with all ones" $(ECO_BAD)/test=registers,then=core_reset_irq.log
+	grep -h "BENCH FAIL" $(ECO_BENCH_BAD)/*.log
+	grep -q "BENCH FAIL core_reset_irq: ID reads revision 1" $(ECO_BENCH_BAD)/test=core_reset_irq.log
+	grep -q "BENCH FAIL core_reset_irq: CTRL read-back" $(ECO_BENCH_BAD)/test=core_reset_irq.log
+	grep -q "BENCH FAIL core_reset_irq: irq low after CTRL bit 3 was set" $(ECO_BENCH_BAD)/test=core_reset_irq.log
+	grep -q "BENCH FAIL registers: CTRL written with all ones" $(ECO_BENCH_BAD)/test=registers,then=core_reset_irq.log
 
 eco-unit: eco-src
 	RTL_DIR=$(PROJECT_ROOT)/$(ECO_SRC)/rtl BUILD_DIR=$(PROJECT_ROOT)/build/eco/unit sh $(ECO_SRC)/tests/unit/run_cfg.sh
