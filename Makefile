@@ -347,9 +347,10 @@ power-groups:
 VIEW_RUN ?= $(error name the run of the final database, e.g. VIEW_RUN=release_1)
 VIEW_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 VIEW_LOGS = $(VIEW_DIR)_logs
-VIEW_IR_LOGS ?= build/ir_spec_base/ir_spec_power.log build/ir_listed_base/ir_spec_power.log
+VIEW_IR_LOGS ?= build/ir_spec_$(VARIANT)/ir_spec_power.log build/ir_listed_$(VARIANT)/ir_spec_power.log
 # Sign-off's report whose power and ir figures the integration notes give (make signoff-checks writes it).
-VIEW_SIGNOFF ?= build/signoff/src_top/report.json
+VIEW_CONFIG ?= $(if $(filter eco,$(VARIANT)),signoff/src_top_eco.toml,$(SIGNOFF_CONFIG))
+VIEW_SIGNOFF ?= build/signoff/$(basename $(notdir $(VIEW_CONFIG)))/report.json
 
 views:
 	rm -rf $(VIEW_DIR) $(VIEW_LOGS)
@@ -368,8 +369,10 @@ views:
 	python3 scripts/views_manifest.py $(VIEW_DIR) --run $(VIEW_RUN)
 
 # Clock insertion at SS, TT and FF, then the generated tables of the integration notes.
-# The spare clusters as make signoff's spare check wrote them.
-VIEW_SPARES ?= build/spares_base/clusters.tsv
+# The spare clusters as make signoff's spare check wrote them, and for the change in metal its
+# used-spare list, whose cells the spare table counts apart.
+VIEW_SPARES ?= build/spares_$(VARIANT)/clusters.tsv
+VIEW_USED ?= $(if $(filter eco,$(VARIANT)),$(ECO_USED_SPARES))
 integration-tables:
 	mkdir -p $(VIEW_LOGS)
 	for corner in slow typ fast; do \
@@ -382,9 +385,9 @@ integration-tables:
 	done
 	python3 scripts/views_tables.py --run $(VIEW_RUN) --views $(VIEW_DIR) \
 	  --clocks $(VIEW_LOGS)/clock_slow.txt $(VIEW_LOGS)/clock_typ.txt $(VIEW_LOGS)/clock_fast.txt \
-	  --config $(SIGNOFF_CONFIG) --ir $(VIEW_IR_LOGS) --signoff $(VIEW_SIGNOFF) --out doc
+	  --config $(VIEW_CONFIG) --ir $(VIEW_IR_LOGS) --signoff $(VIEW_SIGNOFF) --out doc
 	python3 scripts/spare_table.py --run $(VIEW_RUN) --clusters $(VIEW_SPARES) \
-	  --out doc/integration_spares.rst
+	  $(if $(VIEW_USED),--used $(VIEW_USED)) --out doc/integration_spares.rst
 
 # The sign-off run and the project's own checks of the final layout, each run whatever the others gave.
 signoff-checks:
@@ -513,6 +516,23 @@ eco-bench-bad: eco-src
 	grep -q "BENCH FAIL core_reset_irq: irq low after CTRL bit 3 was set" $(ECO_BENCH_BAD)/test=core_reset_irq.log
 	grep -q "BENCH FAIL registers: CTRL written with all ones" $(ECO_BENCH_BAD)/test=registers,then=core_reset_irq.log
 
+# The integration notes' tables of the change in metal (doc/integration_eco.rst), read from the
+# start and change databases, the touched nets, both chain reports and the change's sign-off.
+ECO_TOUCHED ?= $(ECO_WORK)/touched_nets.txt
+ECO_SIGNOFF ?= build/signoff/src_top_eco/report.json
+ECO_TABLES = build/eco/tables
+.PHONY: eco-tables
+eco-tables:
+	rm -rf $(ECO_TABLES) && mkdir -p $(ECO_TABLES)
+	ECO_READ_START=$(BASE_RESULTS)/6_final.odb ECO_READ_CHANGE=$(ECO_RESULTS)/6_final.odb \
+	  ECO_READ_TOUCHED=$(ECO_TOUCHED) ECO_READ_USED=$(ECO_USED_SPARES) ECO_READ_OUT=$(ECO_TABLES) \
+	  openroad -python -no_init -threads 1 -exit scripts/eco_read.py > $(ECO_TABLES)/read.log 2>&1 || \
+	  { tail -n 20 $(ECO_TABLES)/read.log; exit 1; }
+	grep "^eco_read" $(ECO_TABLES)/read.log
+	python3 scripts/eco_table.py --run $(VIEW_RUN) --read $(ECO_TABLES) --used $(ECO_USED_SPARES) \
+	  --chains-start $(ORFS_WORK)/reports/asap7/src_top/base/scan_chains_cts.txt --chains-change $(ECO_CHAINS) \
+	  --signoff $(ECO_SIGNOFF) --out doc/integration_eco.rst
+
 eco-unit: eco-src
 	RTL_DIR=$(PROJECT_ROOT)/$(ECO_SRC)/rtl BUILD_DIR=$(PROJECT_ROOT)/build/eco/unit sh $(ECO_SRC)/tests/unit/run_cfg.sh
 
@@ -530,6 +550,7 @@ unit:
 	bash tests/unit/run_front.sh
 	$(PYTHON_EXE) tests/gds_layers/test_check_gds_layers.py
 	python3 tests/views_tables/test_views_tables.py
+	python3 tests/eco_table/test_eco_table.py
 
 bench:
 	signoff run signoff/src_top.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench
