@@ -7,8 +7,8 @@ measure, and the last column of the table gives the bad input on which each was 
 final layout after sign-off (GDS layers, clock at TT, scan shift, IR drop, floorplan, SLVT share
 and the probes). ``make signoff-checks VARIANT=eco`` runs the same checks on the metal-only change
 of release 1.6, with its own sign-off configuration, and the scan and spare checks read its list
-of used spares (``eco/used_spares.tsv``). The power, mutant, view and input-hold checks are run by
-hand on a build.
+of used spares (``eco/used_spares.tsv``). The metal stage checks its own result as it runs. The
+power, mutant, view, table and input-hold checks are run by hand on a build.
 
 Checks
 ------
@@ -124,6 +124,45 @@ Checks
      - ``make integration-tables``, its test in ``make unit``
      - the report of closure_4, whose ``power`` and ``ir`` were open, and the report shapes of
        ``tests/views_tables``
+   * - ``scripts/spare_table.py``
+     - the spare cluster table of the integration notes. It stops unless every cluster has its 27
+       cells, and with a used-spare list it counts the used spares of each cluster apart and stops
+       on a spare listed in a cluster that the spare check did not report
+     - ``make integration-tables``, its test in ``make unit``
+     - a cluster of 26 cells and a spare listed in an unknown cluster (``tests/eco_table``)
+   * - ``scripts/eco_read.py``, ``scripts/eco_table.py``
+     - the integration notes' tables of release 1.6's change in metal, read from release 1.5's and
+       the change's final databases. They stop on a missing input, a used spare whose master,
+       place or orientation differs from release 1.5's, a chain other than the spliced one that
+       changed, a spliced chain whose later flops lack their extra inversion, a ``frozen`` check
+       that did not pass, and a ``nets_rerouted`` other than the number of touched nets
+     - ``make eco-tables``, its test in ``make unit``
+     - the made-up inputs of ``tests/eco_table``, one fault each, and a missing touched-net list,
+       database or sign-off report in ``make eco-tables``
+   * - ``eco/core_reset_irq.py``
+     - the metal stage of release 1.6 stops when a function finds no spare within 60 um of
+       ``u_ahb``, when the router leaves a touched net unrouted, when a copied route differs from
+       the scratch route, and when any net outside the touched list differs from release 1.5's.
+       ``make eco-metal`` also requires its used-spare list to equal ``eco/used_spares.tsv``
+     - ``make eco-metal``, a step of ``make signoff``
+     - every NOR2 spare taken away, where it stops at the first NOR2 it needs ("write data bit 3
+       while CTRL is written"), and the wiring of one held net (``_000000_``) cut after the
+       splice, where it stops on that one net (``make eco-metal-bad``)
+   * - ``eco/bench.patch``
+     - the ``core_reset_irq`` run of the patched bench: ``CTRL`` bit 3, ``irq`` on a core reset
+       and its clear by an apply, writes on the edge that sets ``STATUS`` bit 2, ``hresetn``
+       inside a core reset, and ``ID`` revision 2
+     - ``make eco-bench``, in ``make ci``
+     - the patched bench with release 1.5's AHB slave, both runs failing and only on ``ID``
+       revision 1, the ``CTRL`` read-back of 7 for 0xF and ``irq`` low with ``STATUS`` bit 2 and
+       ``CTRL`` bit 3 set (``make eco-bench-bad``)
+   * - sign-off ``equiv`` on the change before routing
+     - the patched synthesis, with the layout's register names from ``make eco-names``, against
+       the edited database ``5_1_edit.odb`` before any route, so that a wiring fault is found
+       before the scratch route runs
+     - ``signoff run signoff/src_top_eco.toml --only equiv -D final=5_1_edit``
+     - not seen failing. It is sign-off's own check, and the trial build passed it with 6 of 6
+       items, as the change's final database did
    * - ``scripts/input_hold.tcl``
      - least FF hold slack on paths from the inputs with sign-off's parasitics, for the
        integration notes
@@ -133,7 +172,7 @@ Checks
 Continuous integration
 ----------------------
 
-``make ci`` runs two groups side by side (``scripts/ci.sh``). The checks without layout are:
+``make ci`` runs three groups side by side (``scripts/ci.sh``). The checks without layout are:
 
 * the model's self-tests and a check that the committed cases are current (``model-test``)
 * ``signoff run signoff/src_top.toml --only lock,design,bench,coverage,mutants``, which runs the
@@ -143,12 +182,15 @@ Continuous integration
   generator (``unit``)
 * all bench runs with random initial values (``rand-reset``)
 
+Release 1.6's patched bench (``eco-bench``, sign-off's ``lock``, ``design`` and ``bench`` with
+``signoff/src_top_eco.toml``) and its unit benches (``eco-unit``) run as a group of their own.
 The flow runs through placement (``place``). It stops on an unconstrained endpoint, an SDC
 query that matches nothing, an illegal macro or an unconnected supply pin. The floorplan and
 scan check, the SLVT share, the scan shift simulation on the placed netlist and ``signoff run
 --early`` on the placed database follow it.
 
-The aim is 20 minutes. Each run below started from a clean clone with ``NUM_CORES=4``.
+The aim is 20 minutes. Each run below started from a clean clone with ``NUM_CORES=4``. No run
+with release 1.6's twelve targets has been timed yet.
 
 .. list-table::
    :header-rows: 1
@@ -297,12 +339,32 @@ Spare cells
   cluster placed far from its unit would pass it. Its clock item requires the flop's driver to
   carry the tree builder's leaf name, and the scan check finds the spare flops by their
   ``spare_`` names.
-* A metal-only fix has not been made on release 1.5, so the procedure in the *Integration
-  notes*, section Spare cells, has not been exercised.
+* Release 1.6 is the first fix made with the spares. It used 19 cells of ``ahb0`` and ``ahb1``
+  and needed no delay cell, no spare of another cluster and no forced-open clock gate, so those
+  parts of the procedure in the *Integration notes*, section Spare cells, are still untried.
 * With a used-spare list the 30 um limit is still judged from every cluster centre, because a
-  metal-only change moves no cell. The farthest cell from the clusters left whole is reported
-  but held to no limit. A listed spare counts as tied when any input is on a net driven by a
-  TIEHI or TIELO, so a change that ties a spare input to a constant will fail the check.
+  metal-only change moves no cell. The farthest cell from the clusters left whole (29.34 um in
+  the trial build of release 1.6, from the 46 whole clusters) is reported but held to no limit.
+  A listed spare counts as tied when any input is on a net driven by a TIEHI or TIELO, so a
+  change that ties a spare input to a constant will fail the check.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+* The stage routes the touched nets with the pin access points of release 1.5's database
+  (``detailed_route -no_pin_access``), because the router crashed while it wrote its own points
+  back (signal 11 in ``dbITerm::setAccessPoint``). A used spare's pins are therefore reached only
+  through the points computed when release 1.5 was routed. The routes were clean in the router
+  and in sign-off, but the crash itself was not traced.
+* ``equiv`` compares with ``scan_en`` and ``test_mode`` at 0 and leaves the ``scan_out`` ports
+  out, so the splice into chain 15 is checked by the scan shift check alone.
+* The figures of release 1.6 in the documents are those of the trial build. Its sign-off passed
+  every check but ``record``, because the ``src_top_eco`` rows of ``runs/signoff.csv`` are still
+  those of release 1.3's ECO (54.30 mW, 85,488 synthesized cells). Run release_6 needs rows
+  written by ``--record`` on the change before its sign-off can pass.
+* The stage chooses its taps and spares by rules written for this change (address decode by
+  truth table, ports' buffer trees, the clusters at ``u_ahb`` first). A later change in another
+  unit needs its own stage.
 
 Verification
 ~~~~~~~~~~~~
@@ -333,6 +395,9 @@ Verification
     ``tests/mutants/run_proofs.sh`` to match sign-off's drawn mutants, not taken from sign-off's
     mutated netlist.
 
+* Release 1.6's sign-off configuration keeps every module but the AHB slave and the top out of
+  the mutant draw, because only the slave changed. The trial build caught 30 of 30 and 20 of 20
+  there, so the survivors above are release 1.5's draw and stand for release 1.6 as well.
 * A gated group with a synchronous reset still tests its load condition behind the gate. A gate
   opened by the reset would otherwise load the registers in the cycle the reset is released. At
   the top level the core reset comes from a flip-flop, so those five branches are not reached
@@ -355,3 +420,5 @@ CI time
   release run shared the machine.
 * The CI times are from runs on a machine that was shared as the table says, so they vary with
   the load beside them.
+* ``make eco-bench`` and ``make eco-unit`` joined CI after the last timed run, so the time of the
+  twelve targets is open.
