@@ -3,9 +3,36 @@ Integration notes
 
 ``src_top`` is one flat hard block on ASAP7 with its own clock trees, ten SRAM macros and a
 power grid that ends on M7 straps. It uses M1 to M7 and leaves no track over it to the chip.
-The ports and the register map are in the *Interface* document. Every figure below comes from
-run release_5 (release 1.5), and the included tables are generated from its views and its
-sign-off report (``make integration-tables``).
+The ports and the register map are in the *Interface* document. The figures below are those of
+release 1.6. For now they come from its trial build, which the generated tables name as run
+trial, and the release run release_6 will replace them (``make integration-tables VARIANT=eco``
+and ``make eco-tables``).
+
+Changes in release 1.6
+----------------------
+
+Release 1.6 adds a core reset interrupt to release 1.5 as a change in metal on its final layout.
+The outline, pins, pin order and every cell and fill cell of release 1.5 stay where they were,
+so a chip that planned with release 1.5 keeps its floorplan, grid and pin connections. Nineteen
+spare cells of the clusters at ``u_ahb`` were wired to make the change (section Spare cells,
+The change in metal). For the chip this changes:
+
+* the register map: ``CTRL`` bit 3 enables ``STATUS`` bit 2 (core reset since the last apply)
+  onto ``irq``, and ``ID`` reads 0x5352_0120 + ENGINES (revision 2). The *Interface* document,
+  section Registers, gives the rules;
+* ``irq``, which is now also high while ``STATUS`` bit 2 and ``CTRL`` bit 3 are both set. Software
+  that leaves ``CTRL`` bit 3 at 0 sees release 1.5's ``irq``. The output stays a level from
+  ``hclk`` registers through logic, within the AHB output budget;
+* scan chain 15 on ``hclk``, which grows from 666 to 667 flip-flops. The spare flip-flop that
+  holds ``CTRL`` bit 3 follows position 617, so positions 1 to 617 are as before, and every later
+  flip-flop and ``scan_out[15]`` sees one inversion more. The other chains are unchanged;
+* the clock tables, in which the new flip-flop counts as an ``hclk`` port register (342 in
+  place of 341) and the ``hclk`` insertion moves by at most 0.5 ps. ``clk`` reads as before. The
+  integration constraints name other reference registers for both clocks, and the least input
+  hold margin goes from +10.24 to +10.15 ps;
+* the views, which were written again from the change's database. The netlists, parasitics,
+  timing models, constraints, GDS and chain report hold the change, while the abstract is the
+  same file as release 1.5's.
 
 Changes in release 1.5
 ----------------------
@@ -138,12 +165,13 @@ The budgets are counted from the mean arrival of the port's clock at the block's
 at the pin by the input delay after that arrival. An output is valid at the pin by the period
 less the output delay, and the chip's path from the pin to its own register must fit in the
 output delay. The minimum delays are 0 ps, so the chip's own hold paths must not be faster than
-the block's clock arrival. The block's own hold margin at its inputs is small: in run release_5
-the least is +10.2 ps at FF, from ``hwdata[0]`` into ``u_ahb.interrupt_enable[0]`` (release 1.4:
-+9.9 ps), and +14.7 ps on the west edge, from ``base_data[52]`` into
-``u_base_skid.out_data[52]`` (``make input-hold``, with sign-off's parasitics). The AHB inputs'
-delays count from the ``hclk`` register nearest the mean arrival, so a change to the set of
-``hclk`` registers can move all of them by about a picosecond.
+the block's clock arrival. The block's own hold margin at its inputs is small: in release 1.6's
+trial build the least is +10.2 ps at FF, from ``hwdata[0]`` into ``u_ahb.interrupt_enable[0]``
+(release 1.4: +9.9 ps), and +14.7 ps on the west edge, from ``base_data[52]`` into
+``u_base_skid.out_data[52]`` (``make input-hold``, with sign-off's parasitics). The paths into
+the new register of release 1.6 have +16.5 ps or more. The AHB inputs' delays count from the
+``hclk`` register nearest the mean arrival, so a change to the set of ``hclk`` registers can
+move all of them by about a picosecond.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +224,8 @@ The chip feeds each rail on the block's M7 straps at least every 30 um in x and 
 points that the block's IR analysis uses. The block draws the current below from its feed
 points on the workload, and its worst static drop uses the share shown of the 21 mV limit (3%
 of 0.70 V). What is left is what the chip's own grid may add up to the feed points. The first
-table is sign-off's ``power`` and ``ir`` of run release_5, and the chip should plan with it.
+table is sign-off's ``power`` and ``ir`` of release 1.6's trial build, and the chip should plan
+with it. The change in metal left both as they were in release 1.5.
 
 .. include:: integration_power.rst
 
@@ -222,7 +251,8 @@ only between shift and capture, and the tester spaces them by whole shift period
 The scan flip-flops have an inverting output, so data is inverted once at every flip-flop. The
 chain report of the hand-off gives, line by line, the chain, the position from ``scan_in``, the
 number of inversions up to that flip-flop's output, and the flip-flop. The chains were ordered
-by clock leaf after the clock tree was built.
+by clock leaf after the clock tree was built, and release 1.6 adds its spare flip-flop to chain 15
+without reordering the others.
 
 .. include:: integration_scan.rst
 
@@ -267,10 +297,11 @@ A spare is named ``spare_<cluster>_<function>_<n>``, with n from 0, and its clus
 ``spare_<cluster>_lo``. The clusters ``g00`` to ``g74`` sit at the centres of an 8 by 5 grid
 over the core, column first from the south-west, and ``ahb0``, ``ahb1``, ``seq0``, ``seq1``,
 ``packer0``, ``packer1``, ``ctx0`` and ``ctx1`` at the cell centroids of the control units.
-Every data input, the flops' D, SI and SE included, is on the tie net, and every output is
-open. The flops of ``ahb0`` and ``ahb1`` are clocked by ``hclk`` and the others by ``clk``, each
-from an ungated register leaf of the tree. No spare is in a scan chain, and the chain report
-does not list them. Every spare but the flops is dont_touch in the database.
+In an unused spare every data input, the flops' D, SI and SE included, is on the tie net, and
+every output is open. The flops of ``ahb0`` and ``ahb1`` are clocked by ``hclk`` and the others
+by ``clk``, each from an ungated register leaf of the tree. Unused spare flops are in no scan
+chain, and the chain report does not list them. Every spare but the flops is dont_touch in the
+database. The table counts the spares that release 1.6 uses in each cluster.
 
 .. include:: integration_spares.rst
 
@@ -287,7 +318,36 @@ A metal-only fix on this layout:
 
 Such a fix skips every step that adds, moves, resizes or swaps a cell, the flow's threshold
 swaps included, so the base layers stay as they are. Sign-off's ``frozen`` check with
-``base_layers`` kept, against this release's final database, confirms it.
+``base_layers`` kept, against release 1.5's final database, confirms it.
+
+The change in metal
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 is the first fix made this way. ``CTRL`` bit 3 is a new register, and ``STATUS`` bit 2
+already exists, so the change needs one flip-flop and 18 gates:
+
+* the register is the spare flip-flop ``spare_ahb0_sdff_0`` on ``hclk``, with a NOR2, an AOI22, a
+  NAND2 and two inverters that load it from ``hwdata[3]`` on a ``CTRL`` write, hold it otherwise
+  and clear it while ``hresetn`` is low;
+* a NAND2, an inverter and two NOR2 decode the reads of ``ID`` and ``CTRL`` from the data-phase
+  address;
+* the new terms of ``hrdata[3]``, ``hrdata[4]``, ``hrdata[5]`` and ``irq`` are placed between each
+  old driver and the output buffer of its port, so the old driver stays loaded by the new gate.
+
+The gates take their inputs from nets of release 1.5 whose function was found by simulating the
+address decode with each cell's Liberty function, and from the buffer trees of ``hwdata[3]`` and
+``hresetn``. The new flip-flop joins chain 15 at a hop between two flip-flops on ungated ``hclk``
+leaves like its own. The specification (*Scalable refinement coder*), section Metal-only change,
+release 1.6, gives the selection rules.
+
+Only the touched nets were routed. In a scratch copy of the database every other net was made
+fixed special wiring, the routers saw that wiring as blockage, and the new routes were copied
+back into the change's database. The stage then compared every other net with release 1.5's and
+found none changed. No cell was added, removed, moved or resized, and no filler, antenna diode or
+repair step ran. The tables below are generated by ``make eco-tables`` from the start and change
+databases, the touched nets, both chain reports and sign-off's ``frozen`` check.
+
+.. include:: integration_eco.rst
 
 Hand-off views
 --------------
