@@ -5,6 +5,100 @@ Each release of ``src_top`` is a commit, and the repository holds no tags. The n
 comes first, and each one names the run that built it. The run records in ``runs/`` hold the
 logs.
 
+Release 1.6
+-----------
+
+Release 1.6 is commit RELEASE_COMMIT, and its build is run release_6, ``make signoff`` in a clean
+clone of exactly that commit. It adds a core reset interrupt to release 1.5 in metal alone. Every
+cell and fill cell of release 1.5's final layout stays where it is and unchanged, and only M1 to
+M7 and their vias differ.
+
+Changes
+~~~~~~~
+
+* ``CTRL`` bit 3 enables ``STATUS`` bit 2 (core reset since the last apply) onto ``irq``, and
+  ``ID`` reads 0x5352_0120 + ENGINES (revision 2). The *Interface* document, section Registers,
+  gives the rules.
+* Scan chain 15 takes the new flip-flop after position 617 and grows from 666 to 667 flip-flops.
+* The bench has a ``core_reset_irq`` run, started after ``registers`` so that sign-off keeps its
+  12 runs, and the ``ID`` and ``CTRL`` expectations of revision 2. CI also runs the patched bench
+  and unit benches (``make eco-bench``, ``make eco-unit``).
+
+Build
+~~~~~
+
+The frozen tree stays release 1.5: its RTL, bench, ``design.json`` and sign-off configuration are
+unchanged, so ``make signoff`` first rebuilds release 1.5's final database and signs it off. The
+change is a patch in ``eco/``, which ``make eco-src`` applies to a copy under ``build/eco/src``.
+On release 1.5's final database, ``eco/core_reset_irq.py`` (``make eco-metal``):
+
+* finds the taps of the new logic by simulating the address decode with the Liberty function of
+  each cell, and takes ``hwdata[3]`` and ``hresetn`` from their buffer trees;
+* wires 19 spares of the clusters ``ahb0`` and ``ahb1`` and writes them to
+  ``eco/used_spares.tsv``, which the spare and scan checks read;
+* splices the spare flip-flop ``spare_ahb0_sdff_0`` into chain 15;
+* routes the 34 touched nets in a scratch copy where every other net is fixed special wiring,
+  copies the routes back and stops if any other net differs from release 1.5's.
+
+The flow's final report and GDS steps follow. ``signoff/src_top_eco.toml`` judges the result
+against the same locked limits, with ``frozen`` against release 1.5's final database (ports, base
+layers, pins and outline kept, no cell added, removed, moved or resized). The router takes the
+start's pin access points, because it crashed when it wrote new ones.
+
+Compared with release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of release 1.6 are those of the trial build and will be replaced by run release_6's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (release_5)
+     - Release 1.6 (trial)
+   * - Spare cells wired
+     - none
+     - 19 of 1,296 (14 in ``ahb0``, 5 in ``ahb1``)
+   * - Nets rerouted (sign-off ``frozen``)
+     - none
+     - 34
+   * - Cells added, removed, moved or resized
+     - none
+     - none
+   * - Wire length (um)
+     - 472,606
+     - 472,966
+   * - Power on the workload at TT (mW)
+     - 47.24
+     - 47.24
+   * - Setup, ``func`` at SS (ps)
+     - +18.3
+     - +18.3
+   * - Hold at FF (ps)
+     - +5.8
+     - +5.8
+   * - Clock edges at TT (ps, limit 60)
+     - 52.2
+     - 52.2
+   * - Static drop, VDD and VSS
+     - 2.13%, 2.10%
+     - 2.13%, 2.10%
+   * - Spare clusters left whole
+     - 48 of 48
+     - 46 of 48
+
+The new logic draws too little to show in sign-off's power, and none of its paths is among the
+worst.
+
+Record
+~~~~~~
+
+Run release_6 has not been made yet. The trial build ran ``make eco-synth``, ``eco-metal``,
+``eco-names`` and ``eco-final`` on run release_5's final database (same SHA-1). Its sign-off with
+``signoff/src_top_eco.toml`` passed every check but ``record``, whose rows for ``src_top_eco`` in
+``runs/signoff.csv`` were still those of release 1.3's ECO (54.30 mW, 85,488 synthesized cells).
+The release commit must therefore carry rows written by ``--record`` on the change.
+
 Release 1.5
 -----------
 
@@ -163,6 +257,14 @@ passed and every project check passing. ``--release`` on the same build also end
 with 28 passed, and ``signoff lock`` in the project's folder gave LOCK PASS. The databases equal
 those of run power_4, whose ``--record`` run ended SIGNOFF PASS with 27 passed.
 
+It is rebuilt in a clone of a453955 with ``make signoff``, ``make views VIEW_RUN=release_4`` and
+``make integration-tables VIEW_RUN=release_4``. The last needs the IR logs named, because that
+commit's default names other folders:
+
+.. code-block:: sh
+
+   VIEW_IR_LOGS="build/ir_spec_base/ir_spec_power.log build/ir_listed_base/ir_spec_power.log"
+
 Release 1.3
 -----------
 
@@ -171,8 +273,10 @@ Release 1.3 adds a window-done interrupt as a functional ECO on the final databa
 No cell of release 1.2 was moved or resized, and the ECO added 234 cells and removed 51 (runs
 eco_1 and release_3).
 
-It is rebuilt from commit 1484ca8, the last commit with the ECO stages, as the README describes
-in section Build and test. Run release_3b is that ``make signoff`` from a clean clone. It gave
+It is rebuilt in a clone of commit 1484ca8, whose ECO stages are those of the window-done ECO.
+There ``make signoff`` builds release 1.2's database, the ECO on it and both sign-offs, and
+``make views VARIANT=eco VIEW_RUN=NAME VIEW_DIR=build/views_eco`` writes the ECO's views. Run
+release_3b is that ``make signoff`` from a clean clone. It gave
 the same databases as run release_3, and both configurations ended SIGNOFF PASS in the run. Its
 record also names the cause of the lower input hold.
 
@@ -212,6 +316,8 @@ a failing test:
 * the clock gates of release 1.4, sized from the power report of run power_1
 * the checks of release 1.4 that start with the first reset, from the runs with random initial
   values
+* the core reset interrupt of release 1.6, which is a patch applied to a copy of the RTL and
+  leaves the frozen RTL as it was
 
 Repeatability
 -------------
