@@ -161,8 +161,8 @@ Checks
        the edited database ``5_1_edit.odb`` before any route, so that a wiring fault is found
        before the scratch route runs
      - ``signoff run signoff/src_top_eco.toml --only equiv -D final=5_1_edit``
-     - not seen failing. It is sign-off's own check, and the trial build passed it with 6 of 6
-       items, as the change's final database did
+     - not seen failing. It is sign-off's own check. Trial 4 of run metal_1 passed it with 6 of 6
+       items, as the change's final database did in run release_6
    * - ``scripts/input_hold.tcl``
      - least FF hold slack on paths from the inputs with sign-off's parasitics, for the
        integration notes
@@ -344,7 +344,7 @@ Spare cells
   parts of the procedure in the *Integration notes*, section Spare cells, are still untried.
 * With a used-spare list the 30 um limit is still judged from every cluster centre, because a
   metal-only change moves no cell. The farthest cell from the clusters left whole (29.34 um in
-  the trial build of release 1.6, from the 46 whole clusters) is reported but held to no limit.
+  run release_6, from the 46 whole clusters) is reported but held to no limit.
   A listed spare counts as tied when any input is on a net driven by a TIEHI or TIELO, so a
   change that ties a spare input to a constant will fail the check.
 
@@ -358,10 +358,11 @@ Metal-only change
   and in sign-off, but the crash itself was not traced.
 * ``equiv`` compares with ``scan_en`` and ``test_mode`` at 0 and leaves the ``scan_out`` ports
   out, so the splice into chain 15 is checked by the scan shift check alone.
-* The figures of release 1.6 in the documents are those of the trial build. Its sign-off passed
-  every check but ``record``, because the ``src_top_eco`` rows of ``runs/signoff.csv`` are still
-  those of release 1.3's ECO (54.30 mW, 85,488 synthesized cells). Run release_6 needs rows
-  written by ``--record`` on the change before its sign-off can pass.
+* The new wiring has no antenna check. Sign-off's ``antenna`` finds no rules in this kit, and
+  the stage runs no ``check_antennas`` (run metal_1, trial 6).
+* The stage has no hold step. No new path needed one: ``make eco-paths`` gives at least
+  +14.6 ps at FF in both modes. A later change that needs one would be shown by that target and
+  by sign-off's ``slack``, and would need the step written.
 * The stage chooses its taps and spares by rules written for this change (address decode by
   truth table, ports' buffer trees, the clusters at ``u_ahb`` first). A later change in another
   unit needs its own stage.
@@ -396,7 +397,7 @@ Verification
     mutated netlist.
 
 * Release 1.6's sign-off configuration keeps every module but the AHB slave and the top out of
-  the mutant draw, because only the slave changed. The trial build caught 30 of 30 and 20 of 20
+  the mutant draw, because only the slave changed. Run release_6 caught 30 of 30 and 20 of 20
   there, so the survivors above are release 1.5's draw and stand for release 1.6 as well.
 * A gated group with a synchronous reset still tests its load condition behind the gate. A gate
   opened by the reset would otherwise load the registers in the cycle the reset is released. At

@@ -3,10 +3,9 @@ Integration notes
 
 ``src_top`` is one flat hard block on ASAP7 with its own clock trees, ten SRAM macros and a
 power grid that ends on M7 straps. It uses M1 to M7 and leaves no track over it to the chip.
-The ports and the register map are in the *Interface* document. The figures below are those of
-release 1.6. For now they come from its trial build, which the generated tables name as run
-trial, and the release run release_6 will replace them (``make integration-tables VARIANT=eco``
-and ``make eco-tables``).
+The ports and the register map are in the *Interface* document. Every figure below comes from
+run release_6 (release 1.6), and the included tables are generated from its views and its
+sign-off report (``make integration-tables VARIANT=eco`` and ``make eco-tables``).
 
 Changes in release 1.6
 ----------------------
@@ -165,8 +164,8 @@ The budgets are counted from the mean arrival of the port's clock at the block's
 at the pin by the input delay after that arrival. An output is valid at the pin by the period
 less the output delay, and the chip's path from the pin to its own register must fit in the
 output delay. The minimum delays are 0 ps, so the chip's own hold paths must not be faster than
-the block's clock arrival. The block's own hold margin at its inputs is small: in release 1.6's
-trial build the least is +10.2 ps at FF, from ``hwdata[0]`` into ``u_ahb.interrupt_enable[0]``
+the block's clock arrival. The block's own hold margin at its inputs is small: in run release_6
+the least is +10.15 ps at FF, from ``hwdata[0]`` into ``u_ahb.interrupt_enable[0]``
 (release 1.4: +9.9 ps), and +14.7 ps on the west edge, from ``base_data[52]`` into
 ``u_base_skid.out_data[52]`` (``make input-hold``, with sign-off's parasitics). The paths into
 the new register of release 1.6 have +16.5 ps or more. The AHB inputs' delays count from the
@@ -224,7 +223,7 @@ The chip feeds each rail on the block's M7 straps at least every 30 um in x and 
 points that the block's IR analysis uses. The block draws the current below from its feed
 points on the workload, and its worst static drop uses the share shown of the 21 mV limit (3%
 of 0.70 V). What is left is what the chip's own grid may add up to the feed points. The first
-table is sign-off's ``power`` and ``ir`` of release 1.6's trial build, and the chip should plan
+table is sign-off's ``power`` and ``ir`` of run release_6, and the chip should plan
 with it. The change in metal left both as they were in release 1.5.
 
 .. include:: integration_power.rst

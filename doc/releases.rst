@@ -8,8 +8,9 @@ logs.
 Release 1.6
 -----------
 
-Release 1.6 is commit RELEASE_COMMIT, and its build is run release_6, ``make signoff`` in a clean
-clone of exactly that commit. It adds a core reset interrupt to release 1.5 in metal alone. Every
+Release 1.6 is commit 2b707a0, and its build is run release_6, ``make signoff`` in a clean
+clone of exactly that commit. The commits after it change documents, run records and the scripts
+that make the generated tables. It adds a core reset interrupt to release 1.5 in metal alone. Every
 cell and fill cell of release 1.5's final layout stays where it is and unchanged, and only M1 to
 M7 and their vias differ.
 
@@ -48,17 +49,15 @@ start's pin access points, because it crashed when it wrote new ones.
 Compared with release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures of release 1.6 are those of the trial build and will be replaced by run release_6's.
-
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.5 (release_5)
-     - Release 1.6 (trial)
+     - Release 1.6 (release_6)
    * - Spare cells wired
      - none
-     - 19 of 1,296 (14 in ``ahb0``, 5 in ``ahb1``)
+     - 19 of 1,296 (15 in ``ahb0``, 4 in ``ahb1``)
    * - Nets rerouted (sign-off ``frozen``)
      - none
      - 34
@@ -93,11 +92,13 @@ worst.
 Record
 ~~~~~~
 
-Run release_6 has not been made yet. The trial build ran ``make eco-synth``, ``eco-metal``,
-``eco-names`` and ``eco-final`` on run release_5's final database (same SHA-1). Its sign-off with
-``signoff/src_top_eco.toml`` passed every check but ``record``, whose rows for ``src_top_eco`` in
-``runs/signoff.csv`` were still those of release 1.3's ECO (54.30 mW, 85,488 synthesized cells).
-The release commit must therefore carry rows written by ``--record`` on the change.
+Run release_6 rebuilt release 1.5's databases and the trial's change byte for byte (SHA-1 of
+``base/6_final.odb`` c9c22cdcd852, ``eco/6_final.odb`` 12ce6db28cd2). Both configurations gave
+SIGNOFF PASS in the run (``src_top`` 28 passed, ``src_top_eco`` 29 passed) and with
+``--release``, and every project check passed on both layouts. ``record`` compared the change
+with the rows that ``--record`` wrote on trial 8 of run metal_1, after release 1.3's stale
+``src_top_eco`` rows were removed. The records are ``runs/metal_1.rst`` and
+``runs/release_6.rst``.
 
 Release 1.5
 -----------

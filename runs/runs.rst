@@ -333,3 +333,31 @@ gives them.
      -
      -
      - ``setup_trace_1.rst``
+   * - metal_1
+     - aecb78c to 2b707a0, on release_5's final database
+     - release 1.6's change in metal (``make eco-metal``), 8 trials: 1 to 7 stopped on names, the
+       decoder, the router's options, stale guides, a corner-spacing violation against a 28-load
+       tap and the router's crash writing pin access points; trial 8 to GDS, ``src_top_eco``
+       SIGNOFF PASS with ``--record``, 29 passed
+     - sign-off +18.3
+     - 0
+     - sign-off +5.8 at FF (new endpoints +14.6 or more)
+     - 0
+     - 0 (router, touched nets only); sign-off drc passed on its sample
+     - 11,082.6; 472,966 um of wire (522 um new)
+     - 85,985
+     - ``metal_1.rst``
+   * - release_6
+     - 2b707a0
+     - ``make signoff`` in a clean clone of exactly the release commit, 8 threads; release 1.5's
+       databases and trial 8's change again (SHA-1); SIGNOFF PASS for ``src_top`` (28 passed) and
+       ``src_top_eco`` (29 passed) in the run and with ``--release``, every project check passing
+       on both layouts
+     - sign-off +18.3
+     - 0
+     - sign-off +5.8 at FF
+     - 0
+     - 0 (router); sign-off drc passed on its sample
+     - 11,082.6; 472,966 um of wire
+     - 85,985
+     - ``release_6.rst``

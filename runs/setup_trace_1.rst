@@ -241,7 +241,7 @@ Run and not run
 
 Run, as two OpenROAD sessions at 4 threads one after the other (93 s)::
 
-   make path-compare COMPARE_BEFORE=/var/cache/rel14_build COMPARE_AFTER=/var/cache/rel15_build
+   make path-compare COMPARE_BEFORE=<release_4 build> COMPARE_AFTER=<release_5 build>
 
 The comparison stops when the stages of either report do not sum to its arrival, capture clock
 and slack within 0.01 ps. It was seen failing on a copy of the reports with one leaf delay and
