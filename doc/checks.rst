@@ -189,8 +189,7 @@ query that matches nothing, an illegal macro or an unconnected supply pin. The f
 scan check, the SLVT share, the scan shift simulation on the placed netlist and ``signoff run
 --early`` on the placed database follow it.
 
-The aim is 20 minutes. Each run below started from a clean clone with ``NUM_CORES=4``. No run
-with release 1.6's twelve targets has been timed yet.
+The aim is 20 minutes. Each run below started from a clean clone with ``NUM_CORES=4``.
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +242,10 @@ with release 1.6's twelve targets has been timed yet.
      - no other run
      - 17
      - 10 of 10
+   * - a4237df
+     - no other run
+     - 16
+     - 12 of 12, with release 1.6's patched bench and unit benches
 
 Open items and known weaknesses
 -------------------------------
@@ -421,5 +424,5 @@ CI time
   release run shared the machine.
 * The CI times are from runs on a machine that was shared as the table says, so they vary with
   the load beside them.
-* ``make eco-bench`` and ``make eco-unit`` joined CI after the last timed run, so the time of the
-  twelve targets is open.
+* With ``make eco-bench`` and ``make eco-unit`` beside the other checks, the twelve targets took
+  16 minutes at a4237df. The flow through placement (``make place``, 843 s) sets the time.
