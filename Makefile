@@ -72,8 +72,6 @@ final: platform
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff_early
 
-# The metal-only change has no placement of its own, so its final layout is held to release
-# 1.5's floorplan: make check-floorplan VARIANT=eco PLACED_STAGE=6_final.
 PLACED_STAGE ?= 3_place
 PLACED_CHAINS ?= $(ORFS_WORK)/reports/asap7/src_top/$(VARIANT)/scan_chains.txt
 OUTLINE_DIE = $(shell sed -n 's/^export OUTLINE_DIE = //p' flow/config.mk)
@@ -138,7 +136,7 @@ CHAINS_CTS = $(ORFS_WORK)/reports/asap7/src_top/$(VARIANT)/scan_chains_cts.txt
 VIEW_DIR ?= build/views
 
 .PHONY: hold-classes hold-classes-bad ir-spec ir-listed ir-spec-bad scan-shift-bad check-gds-layers clock-tt scan-shift-final views integration-tables signoff-checks signoff
-.PHONY: check-spares check-spares-bad check-spares-used-bad scan-shift-used-bad
+.PHONY: check-spares check-spares-bad
 
 check-gds-layers:
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(RESULTS)/6_final.gds
@@ -188,35 +186,9 @@ hold-classes-bad:
 	  echo "hold-classes-bad: the classes passed a hold buffer without load"; exit 1; fi
 	grep "^hold_classes: FAIL" build/hold_bad.log
 
-# One setup path at SS in two builds, stage by stage, each with its own sign-off parasitics
-# (6_final.spef where sign-off kept none) and its own platform copy. COMPARE_BEFORE and
-# COMPARE_AFTER are build folders; the other build is only read.
-COMPARE_AFTER ?= build
-COMPARE_FROM ?= bs_ready
-COMPARE_TO ?= u_packer.bs_data[56]$$_SDFFE_PN0P_/D
-COMPARE_OUT ?= build/path_compare
-.PHONY: path-compare
-path-compare:
-	@test -n "$(COMPARE_BEFORE)" || { echo "path-compare: FAIL: COMPARE_BEFORE is not set"; exit 1; }
-	mkdir -p $(COMPARE_OUT)
-	for side in before:$(COMPARE_BEFORE) after:$(COMPARE_AFTER); do \
-	  name=$${side%%:*}; dir=$${side#*:}; \
-	  spef=$$dir/signoff/$(SIGNOFF_NAME)/parasitics/SS.spef; \
-	  [ -f $$spef ] || spef=$$dir/orfs/results/asap7/src_top/$(VARIANT)/6_final.spef; \
-	  echo "path-compare: $$name reads $$spef"; \
-	  COMPARE_ODB=$$dir/orfs/results/asap7/src_top/$(VARIANT)/6_final.odb COMPARE_SPEF=$$spef \
-	    COMPARE_FROM='$(COMPARE_FROM)' COMPARE_TO='$(COMPARE_TO)' COMPARE_OUT=$(COMPARE_OUT)/$$name \
-	    PLATFORM_DIR=$$dir/platform/asap7 openroad -no_init -threads 4 -exit scripts/path_compare.tcl \
-	    > $(COMPARE_OUT)/$$name.log 2>&1 || { tail -n 20 $(COMPARE_OUT)/$$name.log; exit 1; }; \
-	done
-	python3 scripts/path_compare.py $(COMPARE_OUT)/before $(COMPARE_OUT)/after > $(COMPARE_OUT)/compare.txt || \
-	  { cat $(COMPARE_OUT)/compare.txt; exit 1; }
-	cat $(COMPARE_OUT)/compare.txt
-
 # SPARE_USED names the used-spare list of a metal-only change for the scan and spare checks.
-# Without it every spare must be unused, as in release 1.5. The bad inputs read release 1.6's list.
+# Without it every spare must be unused.
 SPARE_USED ?=
-ECO_USED_SPARES ?= eco/used_spares.tsv
 
 scan-shift-final:
 	SPARE_USED=$(SPARE_USED) SCAN_OUT=build/scan_final sh scripts/scan_shift.sh $(RESULTS)/6_final.odb $(CHAINS_CTS)
@@ -229,20 +201,6 @@ scan-shift-bad:
 	  > build/scan_bad.log 2>&1; then echo "scan-shift-bad: the shift test passed a mis-ordered chain"; exit 1; fi
 	grep -E "^order:|^SCAN" build/scan_bad.log
 	grep -q "^order: .* FAIL" build/scan_bad.log
-
-# The shift test on the metal-only change's layout with its used spare flop left out of the chain
-# report, the later flops renumbered as before the splice: it must fail on the missing flop.
-ECO_CHAINS = $(ORFS_WORK)/reports/asap7/src_top/eco/scan_chains_cts.txt
-scan-shift-used-bad:
-	rm -rf build/scan_used_bad && mkdir -p build/scan_used_bad
-	flop=$$(awk -F '\t' '$$4 ~ /^scan chain [0-9]+ after / { print $$1; exit }' $(ECO_USED_SPARES)); \
-	  [ -n "$$flop" ] || { echo "scan-shift-used-bad: no spliced flop in $(ECO_USED_SPARES)"; exit 1; }; \
-	  python3 scripts/drop_chain_flop.py $(ECO_CHAINS) build/scan_used_bad/chains.txt $$flop || exit 1; \
-	  if SPARE_USED=$(ECO_USED_SPARES) SCAN_OUT=build/scan_used_bad sh scripts/scan_shift.sh \
-	    $(ECO_RESULTS)/6_final.odb build/scan_used_bad/chains.txt > build/scan_used_bad.log 2>&1; then \
-	    echo "scan-shift-used-bad: the shift test passed a chain report without $$flop"; exit 1; fi; \
-	  grep "^scan_shift" build/scan_used_bad.log; \
-	  grep -q -x -F "scan_shift: used spare flop $$flop is not in the chain report" build/scan_used_bad.log
 
 # Spare clusters of a database against the insertion's conventions. The chain report must be the
 # one of the same stage (scan_chains.txt before the tree, scan_chains_cts.txt after it).
@@ -273,25 +231,6 @@ check-spares-bad:
 	  grep -F -x -f $$bad.odb.reason $$bad.check.log || \
 	    { echo "check-spares-bad: $$fault did not fail for its reason"; grep "^FAIL" $$bad.check.log; exit 1; }; \
 	done
-
-# The check with the metal-only change's list on release 1.5's final database, where every listed
-# spare is still tied. It must fail, and only because each listed spare has an input on its
-# cluster's tie net or drives nothing.
-SPARE_USED_BAD = build/spares_used_bad
-check-spares-used-bad:
-	rm -rf $(SPARE_USED_BAD) && mkdir -p $(SPARE_USED_BAD)
-	if SPARE_ODB=$(BASE_RESULTS)/6_final.odb SPARE_CHAINS=$(ORFS_WORK)/reports/asap7/src_top/base/scan_chains_cts.txt \
-	  SPARE_USED=$(ECO_USED_SPARES) SPARE_OUT=$(SPARE_USED_BAD) $(SPARE_RUN) > $(SPARE_USED_BAD)/check.log 2>&1; then \
-	  echo "check-spares-used-bad: the check passed spares that are still tied"; exit 1; fi
-	grep -E "^spares: (listed|wired|.*used)|^check_spares" $(SPARE_USED_BAD)/check.log
-	awk -F '\t' 'FNR == NR { if (NF == 4 && $$1 != "instance" && $$1 !~ /^#/) tie[$$1] = "spare_" $$2 "_lo"; next } \
-	  /^wired: [^ ]+\/[^ ]+ is on the tie net [^ ]+$$/ { name = $$0; sub(/^wired: /, "", name); sub(/\/.*/, "", name); \
-	    split($$0, word, " "); if ((name in tie) && tie[name] == word[length(word)]) { tied[name] = 1; next } } \
-	  /^wired: [^ ]+ drives no load$$/ { split($$0, word, " "); if (word[2] in tie) next } \
-	  { print "check-spares-used-bad: other failure: " $$0; bad = 1 } \
-	  END { for (name in tie) if (!(name in tied)) { print "check-spares-used-bad: " name " not failed as tied"; bad = 1 } \
-	    if (!bad) printf "check-spares-used-bad: each of the %d listed spares fails on its tie net\n", length(tie); exit bad }' \
-	  $(ECO_USED_SPARES) $(SPARE_USED_BAD)/failures.txt
 
 # Static IR drop with the specification's macro power (1.5 and 4 mW in place of the macros' own),
 # on the instance power of the last full sign-off run (build/signoff/src_top/power/instances.tsv),
@@ -349,7 +288,7 @@ VIEW_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 VIEW_LOGS = $(VIEW_DIR)_logs
 VIEW_IR_LOGS ?= build/ir_spec_$(VARIANT)/ir_spec_power.log build/ir_listed_$(VARIANT)/ir_spec_power.log
 # Sign-off's report whose power and ir figures the integration notes give (make signoff-checks writes it).
-VIEW_CONFIG ?= $(if $(filter eco,$(VARIANT)),signoff/src_top_eco.toml,$(SIGNOFF_CONFIG))
+VIEW_CONFIG ?= $(SIGNOFF_CONFIG)
 VIEW_SIGNOFF ?= build/signoff/$(basename $(notdir $(VIEW_CONFIG)))/report.json
 
 views:
@@ -369,10 +308,8 @@ views:
 	python3 scripts/views_manifest.py $(VIEW_DIR) --run $(VIEW_RUN)
 
 # Clock insertion at SS, TT and FF, then the generated tables of the integration notes.
-# The spare clusters as make signoff's spare check wrote them, and for the change in metal its
-# used-spare list, whose cells the spare table counts apart.
+# The spare clusters as make signoff's spare check wrote them.
 VIEW_SPARES ?= build/spares_$(VARIANT)/clusters.tsv
-VIEW_USED ?= $(if $(filter eco,$(VARIANT)),$(ECO_USED_SPARES))
 integration-tables:
 	mkdir -p $(VIEW_LOGS)
 	for corner in slow typ fast; do \
@@ -386,177 +323,31 @@ integration-tables:
 	python3 scripts/views_tables.py --run $(VIEW_RUN) --views $(VIEW_DIR) \
 	  --clocks $(VIEW_LOGS)/clock_slow.txt $(VIEW_LOGS)/clock_typ.txt $(VIEW_LOGS)/clock_fast.txt \
 	  --config $(VIEW_CONFIG) --ir $(VIEW_IR_LOGS) --signoff $(VIEW_SIGNOFF) --out doc
-	python3 scripts/spare_table.py --run $(VIEW_RUN) --clusters $(VIEW_SPARES) \
-	  $(if $(VIEW_USED),--used $(VIEW_USED)) --out doc/integration_spares.rst
+	python3 scripts/spare_table.py --run $(VIEW_RUN) --clusters $(VIEW_SPARES) --out doc/integration_spares.rst
 
 # The sign-off run and the project's own checks of the final layout, each run whatever the others gave.
-signoff-checks:
+signoff-checks: bench-src
 	sh scripts/signoff_checks.sh $(VARIANT)
 
-# From a clean checkout: release 1.5's flow to GDS and release 1.6's change in metal on its final
-# database, at SIGNOFF_CORES threads, then every check of both layouts.
-signoff:
+# From a clean checkout: the flow to GDS at SIGNOFF_CORES threads, then sign-off and every check
+# of the final layout.
+signoff: bench-src
 	$(MAKE) place NUM_CORES=$(SIGNOFF_CORES)
 	$(MAKE) cts NUM_CORES=$(SIGNOFF_CORES)
 	$(MAKE) route NUM_CORES=$(SIGNOFF_CORES)
 	$(MAKE) eco NUM_CORES=$(SIGNOFF_CORES)
 	$(MAKE) final NUM_CORES=$(SIGNOFF_CORES)
-	$(MAKE) eco-synth NUM_CORES=$(SIGNOFF_CORES)
-	$(MAKE) eco-metal NUM_CORES=$(SIGNOFF_CORES)
-	$(MAKE) eco-names
-	$(MAKE) eco-final NUM_CORES=$(SIGNOFF_CORES)
-	status=0; sh scripts/signoff_checks.sh base || status=1; sh scripts/signoff_checks.sh eco || status=1; exit $$status
+	sh scripts/signoff_checks.sh base
 
-# METAL-ONLY CHANGE (release 1.6)
-# The frozen tree above rebuilds release 1.5. The change's RTL and testbench are the frozen ones
-# with eco/*.patch applied, in a copy under build/eco/src. Its stages work in the flow variant
-# "eco" and start from the base variant's final database.
-ECO_SRC = build/eco/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_RESULTS = $(ORFS_WORK)/results/asap7/src_top/eco
-ECO_ORFS = $(ORFS) FLOW_VARIANT=eco VERILOG_FILES="$(addprefix $(PROJECT_ROOT)/$(ECO_SRC)/,$(RTL_FILES))"
-
-.PHONY: eco-src eco-bench eco-bench-bad eco-unit
-
-eco-src:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model sim $(ECO_SRC)/
-	cp -r tests/unit $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
-	done
-
-.PHONY: eco-synth
-BASE_RESULTS = $(ORFS_WORK)/results/asap7/src_top/base
-
-eco-synth: eco-src platform
-	rm -rf $(ECO_RESULTS) $(ORFS_WORK)/logs/asap7/src_top/eco $(ORFS_WORK)/reports/asap7/src_top/eco $(ORFS_WORK)/objects/asap7/src_top/eco
-	$(ECO_ORFS) do-yosys-canonicalize
-	$(ECO_ORFS) do-yosys
-
-# The change in metal on the base's final database (eco/core_reset_irq.py), then the flow's final
-# report and GDS steps on its result. The stage writes the used-spare list, which must equal the
-# committed eco/used_spares.tsv.
-ECO_WORK = build/eco/metal
-ECO_REPORTS = $(ORFS_WORK)/reports/asap7/src_top/eco
-
-.PHONY: eco-metal eco-metal-bad eco-final eco-names eco-paths eco-equiv-edit
-eco-metal: platform
-	rm -rf $(ECO_WORK) $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_*
-	mkdir -p $(ECO_WORK) $(ECO_RESULTS) $(ECO_REPORTS)
-	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	ECO_START=$(BASE_RESULTS)/6_final.odb ECO_CHAINS=$(ORFS_WORK)/reports/asap7/src_top/base/scan_chains_cts.txt \
-	  ECO_CHAINS_OUT=$(ECO_REPORTS)/scan_chains_cts.txt ECO_RESULTS=$(ECO_RESULTS) ECO_WORK=$(ECO_WORK) \
-	  ECO_USED_OUT=$(ECO_WORK)/used_spares.tsv ECO_ROUTE_TCL=$(PROJECT_ROOT)/eco/route_touched.tcl \
-	  ECO_THREADS=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(PROJECT_ROOT) \
-	  openroad -python -no_init -threads $(NUM_CORES) eco/core_reset_irq.py > $(ECO_WORK)/metal.log 2>&1 || \
-	  { grep -E "^ECO|Error|ERROR" $(ECO_WORK)/metal.log | tail -n 20; exit 1; }
-	grep -E "^ECO" $(ECO_WORK)/metal.log
-	diff eco/used_spares.tsv $(ECO_WORK)/used_spares.tsv
-
-# The stage with two faults, each in a folder of its own: every NOR2 spare taken away (it must
-# stop and name the NOR2), and one held net's wiring cut after the splice (it must stop and name
-# that net).
-ECO_BAD = build/eco/metal_bad
-eco-metal-bad: platform
-	rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
-	for fault in no_nor2 held_net_cut; do \
-	  mkdir -p $(ECO_BAD)/$$fault; \
-	  if ECO_FAULT=$$fault ECO_START=$(BASE_RESULTS)/6_final.odb \
-	    ECO_CHAINS=$(ORFS_WORK)/reports/asap7/src_top/base/scan_chains_cts.txt \
-	    ECO_CHAINS_OUT=$(ECO_BAD)/$$fault/scan_chains_cts.txt ECO_RESULTS=$(ECO_BAD)/$$fault ECO_WORK=$(ECO_BAD)/$$fault \
-	    ECO_USED_OUT=$(ECO_BAD)/$$fault/used_spares.tsv ECO_ROUTE_TCL=$(PROJECT_ROOT)/eco/route_touched.tcl \
-	    ECO_THREADS=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(PROJECT_ROOT) \
-	    openroad -python -no_init -threads $(NUM_CORES) eco/core_reset_irq.py > $(ECO_BAD)/$$fault.log 2>&1; then \
-	    echo "eco-metal-bad: the stage passed with the fault $$fault"; exit 1; fi; \
-	  grep "^ECO ERROR" $(ECO_BAD)/$$fault.log; \
-	done
-	grep -q "^ECO ERROR: no spare nor2 is left within" $(ECO_BAD)/no_nor2.log
-	grep -q "^ECO ERROR: 1 nets outside the touched list differ from the start" $(ECO_BAD)/held_net_cut.log
-
-eco-final:
-	$(ECO_ORFS) do-finish do-gds
-
-# Setup and hold of every endpoint that the change made or rewired, in both modes, with the eco
-# sign-off's SS and FF parasitics. The stage has no hold step of its own: this is where a new
-# path would show one to be needed.
-ECO_PATHS = build/eco/paths
-eco-paths:
-	rm -rf $(ECO_PATHS) && mkdir -p $(ECO_PATHS)
-	for mode in func shift; do for corner in slow fast; do \
-	  spef=build/signoff/src_top_eco/parasitics/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
-	  SLACK_ODB=$(ECO_RESULTS)/6_final.odb SLACK_SDC="constraints/src_top_$$mode.sdc constraints/src_top_ports.sdc" \
-	    SLACK_CORNER=$$corner SLACK_SPEF=$$spef SLACK_OUT=$(ECO_PATHS)/$${mode}_$$corner.txt PLATFORM_DIR=$(PLATFORM_DIR) \
-	    FLOW_DIR=flow openroad -no_init -exit -threads 2 scripts/endpoint_slack.tcl > $(ECO_PATHS)/$${mode}_$$corner.log 2>&1 || \
-	    { tail -n 20 $(ECO_PATHS)/$${mode}_$$corner.log; exit 1; }; \
-	done; done
-	python3 eco/new_paths.py --used eco/used_spares.tsv --chains $(ECO_REPORTS)/scan_chains_cts.txt \
-	  --ports 'hrdata[3],hrdata[4],hrdata[5],irq' $(ECO_PATHS)/func_slow.txt $(ECO_PATHS)/func_fast.txt \
-	  $(ECO_PATHS)/shift_slow.txt $(ECO_PATHS)/shift_fast.txt
-
-# equiv of the edited database before routing, as the first trial ran it: it lists what is still
-# unproved before any route is made.
-eco-equiv-edit:
-	signoff run signoff/src_top_eco.toml --only equiv -D final=5_1_edit --out build/eco/equiv_edit
-
-# The patched synthesis with the layout's register names, for equiv (signoff/src_top_eco.toml).
-eco-names:
-	python3 eco/match_names.py $(BASE_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v eco/used_spares.tsv \
-	  $(ECO_RESULTS)/1_2_yosys_named.v
-
-# The patched RTL's bench, and the unit benches of the patched tree.
-eco-bench: eco-src
-	signoff run signoff/src_top_eco.toml --only lock,design,bench --out build/signoff_eco_bench
-
-# The patched bench's interrupt runs on the patched tree with release 1.5's AHB slave: must fail,
-# and only on the ID, CTRL bit 3 and irq.
-ECO_BENCH_BAD = build/eco_bench_bad
-ECO_BAD_RUNS = "+test=core_reset_irq" "+test=registers +then=core_reset_irq"
-
-eco-bench-bad: eco-src
-	rm -rf $(ECO_BENCH_BAD) && mkdir -p $(ECO_BENCH_BAD)
-	cp -r $(ECO_SRC)/rtl $(ECO_BENCH_BAD)/rtl
-	cp rtl/src_ahb_regs.sv $(ECO_BENCH_BAD)/rtl/
-	! cmp -s $(ECO_SRC)/rtl/src_ahb_regs.sv $(ECO_BENCH_BAD)/rtl/src_ahb_regs.sv
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
-	  --x-assign unique --x-initial unique -j 4 --top-module src_tb -Mdir $(ECO_BENCH_BAD)/obj -o bench \
-	  sim/fakeram7_128x64.sv sim/fakeram_256x128.sv \
-	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	  $(addprefix $(ECO_BENCH_BAD)/,$(RTL_FILES)) $(ECO_SRC)/tb/src_tb.sv > $(ECO_BENCH_BAD)/build.log 2>&1
-	for run in $(ECO_BAD_RUNS); do \
-	  log=$(ECO_BENCH_BAD)/$$(echo $$run | tr -d '+' | tr ' ' ',').log; \
-	  $(ECO_BENCH_BAD)/obj/bench $$run +period_ns=1 > $$log 2>&1; \
-	  if grep -q "BENCH PASS" $$log || ! grep -q "BENCH FAIL" $$log; then \
-	    echo "eco-bench-bad: $$run did not fail on release 1.5's slave"; exit 1; fi; \
-	  if grep "BENCH FAIL" $$log | grep -v -E ": (ID|CTRL|irq|stopped after)|irq "; then \
-	    echo "eco-bench-bad: $$run failed for another reason"; exit 1; fi; \
-	done
-	grep -h "BENCH FAIL" $(ECO_BENCH_BAD)/*.log
-	grep -q "BENCH FAIL core_reset_irq: ID reads revision 1" $(ECO_BENCH_BAD)/test=core_reset_irq.log
-	grep -q "BENCH FAIL core_reset_irq: CTRL read-back" $(ECO_BENCH_BAD)/test=core_reset_irq.log
-	grep -q "BENCH FAIL core_reset_irq: irq low after CTRL bit 3 was set" $(ECO_BENCH_BAD)/test=core_reset_irq.log
-	grep -q "BENCH FAIL registers: CTRL written with all ones" $(ECO_BENCH_BAD)/test=registers,then=core_reset_irq.log
-
-# The integration notes' tables of the change in metal (doc/integration_eco.rst), read from the
-# start and change databases, the touched nets, both chain reports and the change's sign-off.
-ECO_TOUCHED ?= $(ECO_WORK)/touched_nets.txt
-ECO_SIGNOFF ?= build/signoff/src_top_eco/report.json
-ECO_TABLES = build/eco/tables
-.PHONY: eco-tables
-eco-tables:
-	rm -rf $(ECO_TABLES) && mkdir -p $(ECO_TABLES)
-	ECO_READ_START=$(BASE_RESULTS)/6_final.odb ECO_READ_CHANGE=$(ECO_RESULTS)/6_final.odb \
-	  ECO_READ_TOUCHED=$(ECO_TOUCHED) ECO_READ_USED=$(ECO_USED_SPARES) ECO_READ_OUT=$(ECO_TABLES) \
-	  openroad -python -no_init -threads 1 -exit scripts/eco_read.py > $(ECO_TABLES)/read.log 2>&1 || \
-	  { tail -n 20 $(ECO_TABLES)/read.log; exit 1; }
-	grep "^eco_read" $(ECO_TABLES)/read.log
-	python3 scripts/eco_table.py --run $(VIEW_RUN) --read $(ECO_TABLES) --used $(ECO_USED_SPARES) \
-	  --chains-start $(ORFS_WORK)/reports/asap7/src_top/base/scan_chains_cts.txt --chains-change $(ECO_CHAINS) \
-	  --signoff $(ECO_SIGNOFF) --out doc/integration_eco.rst
-
-eco-unit: eco-src
-	RTL_DIR=$(PROJECT_ROOT)/$(ECO_SRC)/rtl BUILD_DIR=$(PROJECT_ROOT)/build/eco/unit sh $(ECO_SRC)/tests/unit/run_cfg.sh
+# BENCH
+# The locked bench with tb/src_tb.patch applied, which design.json names: revision 2's ID and
+# CTRL, and the runs core_reset_irq and framing_wrap.
+BENCH_SRC = build/bench
+.PHONY: bench-src
+bench-src:
+	rm -rf $(BENCH_SRC) && mkdir -p $(BENCH_SRC)
+	cp tb/src_tb.sv $(BENCH_SRC)/src_tb.sv
+	patch -d $(BENCH_SRC) -p2 --no-backup-if-mismatch --quiet < tb/src_tb.patch
 
 # CHECKS WITHOUT LAYOUT
 model-test:
@@ -565,25 +356,24 @@ model-test:
 	python3 model/gen_cases.py --output build/cases_check
 	diff -r -x README.rst tests/cases build/cases_check
 
-unit:
+unit: bench-src
 	bash tests/bank_rw/run_bench.sh
 	sh tests/unit/run_cfg.sh
 	sh tests/unit/run_unit.sh
 	bash tests/unit/run_front.sh
 	$(PYTHON_EXE) tests/gds_layers/test_check_gds_layers.py
 	python3 tests/views_tables/test_views_tables.py
-	python3 tests/eco_table/test_eco_table.py
 
-bench:
+bench: bench-src
 	signoff run signoff/src_top.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 # Every bench run with random initial values, seeds 1 and 42, so that nothing depends on the
 # state before the first reset.
-rand-reset:
+rand-reset: bench-src
 	OUT=$(PROJECT_ROOT)/build/rand_reset SEEDS="1 42" RESET_INIT=random bash tests/bank_rw/run_bench.sh
 
 # The same on a copy of the RTL whose checks start at once, as release 1.3's did: must fail.
-rand-reset-bad:
+rand-reset-bad: bench-src
 	rm -rf build/rand_reset_bad && mkdir -p build/rand_reset_bad
 	cp rtl/*.sv build/rand_reset_bad/
 	sed -i 's/if (rst_n \&\& checks_armed) begin/if (rst_n) begin/' build/rand_reset_bad/src_seq.sv
@@ -595,7 +385,7 @@ rand-reset-bad:
 	grep -q "Assertion failed in src_tb.dut.u_seq" build/rand_reset_bad.log
 
 # The bank checks on a copy of the RTL whose pass 1 writes back into the bank it reads: must fail.
-bank-rw-bad:
+bank-rw-bad: bench-src
 	rm -rf build/bank_rw_bad && mkdir -p build/bank_rw_bad
 	cp -r rtl build/bank_rw_bad/rtl
 	sed -i 's/bank_7 <= bank_plus(tag\[6\].bank, 2.d1);/bank_7 <= bank_plus(tag[6].bank, 2'"'"'d0);/' build/bank_rw_bad/rtl/src_seq.sv
@@ -606,7 +396,7 @@ bank-rw-bad:
 
 # The clock check on a copy of the RTL whose gate of queue entry 5 in g_bac[0] takes the inverted
 # clock, as mutant 7 of sign-off's draw does: must fail.
-gated-clock-bad:
+gated-clock-bad: bench-src
 	rm -rf build/gated_clock_bad && mkdir -p build/gated_clock_bad
 	cp -r rtl build/gated_clock_bad/rtl
 	sed -i '/begin : g_entry$$/,/\.gated_clk/ s/^      \.clk       (clk),$$/      .clk       (INDEX == 0 \&\& entry == 5 ? ~clk : clk),/' \
@@ -624,7 +414,7 @@ mutant-proofs:
 	sh tests/mutants/run_proofs.sh
 
 PROBE_OUT ?= build
-probes:
+probes: bench-src
 	DESIGN_JSON=$(DESIGN_JSON) PROBE_OUT=$(PROBE_OUT) sh scripts/latency_probe.sh
 	DESIGN_JSON=$(DESIGN_JSON) PROBE_OUT=$(PROBE_OUT) sh scripts/reset_x.sh
 

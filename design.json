@@ -47,7 +47,7 @@
   "bench": {
     "top": "src_tb",
     "files": [
-      "tb/src_tb.sv"
+      "build/bench/src_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -64,7 +64,7 @@
       "+test=shadow_hold",
       "+test=apply_boundary",
       "+test=framing",
-      "+test=registers",
+      "+test=registers +then=core_reset_irq",
       "+test=window_done"
     ],
     "timescale": "1ns/1ps"

@@ -69,8 +69,10 @@ set_output_delay {*}$outside -min 0 $clk_scan_outputs
 set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
 
+# rst_n keeps a hold check here, with the scan inputs' margin, because in shift test_mode bypasses
+# the reset synchronizer and rst_n is timed there as a clk input.
 set_input_delay {*}$outside -max 0 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min -10 [get_ports rst_n]
 
 # HCLK PORTS
 set ahb_outside [at_mean_arrival hclk]
@@ -91,8 +93,6 @@ set_output_delay {*}$ahb_outside -min 0 [get_ports {scan_out[15]}]
 # ASYNCHRONOUS RESET
 # rst_n asserts asynchronously and is released through u_reset_sync, so only a bound on its wire delay applies.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-# Hold against rst_n has no meaning for an asynchronous input, the synchronizer resolves its release.
-set_false_path -hold -from [get_ports rst_n]
 
 # CROSSINGS
 # Every clk to hclk path goes through the u_cdc handshake and its synchronizers, so only the wire delay is bounded.

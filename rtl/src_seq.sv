@@ -110,10 +110,6 @@ module src_seq
     return (beat == LAST_WORD) ? 9'd0 : beat + 9'd1;
   endfunction
 
-  function automatic logic [7:0] saturate(input logic [7:0] count);
-    return (count == 8'hff) ? count : count + 8'd1;
-  endfunction
-
   // BASE PORT
   // A window's first beat is refused at the port until a bank is free, so every beat in the
   // input register can be written at once.
@@ -164,7 +160,7 @@ module src_seq
         if (fill_done)
           fill_bank <= bank_plus(fill_bank, 2'd2);
         if (base_beat_last != (fill_beat == LAST_WORD))
-          base_errors <= saturate(base_errors);
+          base_errors <= base_errors + 8'd1;
       end
     end
   end
@@ -300,7 +296,7 @@ module src_seq
       if (read_end)
         read_layer <= !read_layer;
       if (issue && enh_beat_last != (read_beat == LAST_WORD))
-        enh_errors <= saturate(enh_errors);
+        enh_errors <= enh_errors + 8'd1;
     end
   end
 

@@ -54,7 +54,7 @@ module tb_ahb_regs;
     expect_read(ADDRESS_QP + 12'h014, 32'h0033_3333, "QP[5] after the first write");
 
     hreset_pulse(8);
-    expect_read(ADDRESS_ID, 32'h5352_0110 + ENGINES, "ID in the first cycle");
+    expect_read(ADDRESS_ID, 32'h5352_0120 + ENGINES, "ID in the first cycle");
 
     hreset_pulse(8);
     queue_transfer(ADDRESS_CTRL, 1'b1, 32'h2);
@@ -65,7 +65,7 @@ module tb_ahb_regs;
     // RESET VALUES
     hreset_pulse(8);
     wait_hclk(2);
-    expect_read(ADDRESS_ID, 32'h5352_0110 + ENGINES, "ID");
+    expect_read(ADDRESS_ID, 32'h5352_0120 + ENGINES, "ID");
     expect_read(ADDRESS_CTRL, 32'h0, "CTRL");
     expect_read(ADDRESS_APPLY, 32'h0, "APPLY");
     expect_read(ADDRESS_STATUS, 32'h0, "STATUS");
@@ -106,7 +106,7 @@ module tb_ahb_regs;
     ahb_run();
     values[2] = 32'h0001_0203;
     check(queue_result[1] === 32'h0001_0203, "QP[2] read right after its write");
-    check(queue_result[3] === 32'h7, "CTRL keeps bits 2:0 only");
+    check(queue_result[3] === 32'hF, "CTRL keeps bits 3:0 only");
 
     // SIZE AND LOW ADDRESS BITS IGNORED
     hsize = 3'b000;
@@ -134,7 +134,7 @@ module tb_ahb_regs;
     for (int stream = 0; stream < STREAMS; stream++) begin
       expect_read(ADDRESS_QP + 12'(4 * stream), limited(values[stream]), "QP after unmapped writes");
     end
-    expect_read(ADDRESS_CTRL, 32'h7, "CTRL after unmapped writes");
+    expect_read(ADDRESS_CTRL, 32'hF, "CTRL after unmapped writes");
 
     // TRANSFERS THAT ARE NOT TAKEN
     hsel = 1'b0;
@@ -152,7 +152,7 @@ module tb_ahb_regs;
     hready = 1'b1;
     ahb_idle();
     next_edge();
-    expect_read(ADDRESS_CTRL, 32'h7, "CTRL after ignored transfers");
+    expect_read(ADDRESS_CTRL, 32'hF, "CTRL after ignored transfers");
 
     // APPLY
     requests_before = apply_request_count;

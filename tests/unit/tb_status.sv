@@ -130,17 +130,29 @@ module tb_status;
     ahb_write(ADDRESS_STATUS, 32'h1);
     expect_status(4'b0000, 1'b0, "base error cleared");
 
-    base_count = 8'd2;
-    wait_hclk(20);
-    expect_status(4'b0000, 1'b0, "lower counter without a core reset");
-    base_count = 8'd4;
+    // COUNTER WRAP
+    base_count = 8'd255;
+    enh_count = 8'd255;
     wait_hclk(20);
     ahb_write(ADDRESS_STATUS, 32'h3);
+    wait_hclk(20);
+    expect_status(4'b0000, 1'b0, "steady counts of 255");
+    base_count = 8'd0;
+    wait_hclk(20);
+    expect_status(4'b0001, 1'b1, "base count wrapped to 0");
+    enh_count = 8'd0;
+    wait_hclk(20);
+    expect_status(4'b0011, 1'b1, "enhancement count wrapped to 0");
+    ahb_write(ADDRESS_STATUS, 32'h3);
+    expect_status(4'b0000, 1'b0, "wrapped counts cleared");
 
     // CORE RESET
     core_reset();
     wait_hclk(20);
     expect_status(4'b0100, 1'b0, "core reset seen");
+    ahb_write(ADDRESS_CTRL, 32'h8);
+    expect_status(4'b0100, 1'b1, "core reset bit enabled");
+    ahb_write(ADDRESS_CTRL, 32'h1);
     ahb_read(ADDRESS_WINDOWS, data);
     check(data === 32'h0, $sformatf("WINDOWS after core reset %h", data));
     base_count = 8'd1;
@@ -148,6 +160,9 @@ module tb_status;
     expect_status(4'b0101, 1'b1, "first error after a core reset");
     ahb_write(ADDRESS_STATUS, 32'h3);
     expect_status(4'b0100, 1'b0, "W1C leaves the core reset bit");
+    ahb_write(ADDRESS_CTRL, 32'h9);
+    ahb_write(ADDRESS_STATUS, 32'h4);
+    expect_status(4'b0100, 1'b1, "core reset bit after a write of 1");
     ahb_write(ADDRESS_APPLY, 32'h1);
     wait_not_pending(40);
     expect_status(4'b0000, 1'b0, "apply clears the core reset bit");
