@@ -106,6 +106,8 @@ first beat of a window. The enhancement port carries, for each window in the ord
 windows, 384 beats of pass 1 followed by 384 beats of pass 2. The block counts beats itself.
 ``base_last`` and ``enh_last`` are checked against beat 383, and a mismatch in either direction
 is a framing error, which increments the error counter of its port and changes nothing else.
+An error is counted when its beat leaves the input register, so an enhancement error can wait
+there while the pipeline stalls.
 
 ``base_ready`` is high when the fill bank can take the beat. A window's first beat waits until
 its bank is free, which is when the pass 2 that last read that bank has issued its last read.
@@ -161,7 +163,8 @@ and ignore writes. A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]
      - RO
      - 0
      - bits 15:0 windows completed, bits 23:16 base framing errors, bits 31:24 enhancement
-       framing errors, as of the last status snapshot
+       framing errors, as of the last status snapshot; reads 0 after ``hresetn`` until the first
+       snapshot, within 16 ``hclk`` cycles
    * - 0x040 + 4s
      - ``QP[s]``
      - RW
@@ -169,7 +172,7 @@ and ignore writes. A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]
      - shadow parameters of stream ``s`` (0 to 15): ``qp_base`` bits 5:0, ``qp_l1`` bits 13:8,
        ``qp_l2`` bits 21:16, other bits read 0
 
-A QP field written above 51 is stored as 51. From release 1.6, ``irq`` is high while any of
+Bits that no field names read 0 and ignore writes. A QP field written above 51 is stored as 51. From release 1.6, ``irq`` is high while any of
 ``STATUS`` bits 0, 1, 2 and 4 is set and enabled by ``CTRL`` bits 0, 1, 3 and 2 respectively:
 
 .. code-block:: text
@@ -177,9 +180,9 @@ A QP field written above 51 is stored as 51. From release 1.6, ``irq`` is high w
    irq = STATUS[0] & CTRL[0] | STATUS[1] & CTRL[1] | STATUS[2] & CTRL[3] | STATUS[4] & CTRL[2]
 
 ``irq`` is a combination of register outputs, so it follows a change of ``CTRL`` or ``STATUS``
-on the same ``hclk`` edge. Snapshots repeat continuously, at least every 16 ``hclk`` cycles. A
-framing error bit is set when a status snapshot shows the port's error counter higher than the
-previous snapshot did. The window done bit is set when a snapshot shows a windows count other
+on the same ``hclk`` edge. Snapshots repeat continuously, at least every 16 ``hclk`` cycles while
+``clk`` is at least as fast as ``hclk``. The 8-bit error counters wrap, and a framing error bit is
+set when a snapshot shows a count other than the previous snapshot's. The window done bit is set when a snapshot shows a windows count other
 than the previous snapshot's, so software learns that windows have been coded without polling
 ``WINDOWS``. The 16-bit count wraps, and a snapshot that shows 0 after 0xFFFF sets the bit like
 any other change.
@@ -197,7 +200,9 @@ and a write of 1 leaves it set. Software therefore clears the core reset interru
 and masks it with ``CTRL`` bit 3. An apply that is pending when the core reset comes completes
 only after the core has left reset, so it clears the bit as well.
 
-Releases 1.3 to 1.5 read ``ID`` as 0x5352_0110 + ENGINES. There ``CTRL`` bit 3 reads 0 and
+Releases 1.0 to 1.6 hold each error counter at 255 and set a framing error bit only when a
+snapshot shows a higher count, so no error after the 255th sets it. Releases 1.3 to 1.5 read
+``ID`` as 0x5352_0110 + ENGINES. There ``CTRL`` bit 3 reads 0 and
 ignores writes, and ``STATUS`` bit 2 never raises ``irq``, which is high while any of ``STATUS``
 bits 0, 1 and 4 is set and enabled by ``CTRL`` bits 0, 1 and 2. Releases 1.0 to 1.2 have no
 window done bit: ``STATUS`` bit 4 and ``CTRL`` bit 2 read 0 there, and ``ID`` reads

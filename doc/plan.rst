@@ -131,7 +131,7 @@ step ``qb = qp_base`` and the enhancement step ``qe = qp_l1``. Pass 2 uses ``qb 
 
 each lane computes for base level ``b`` and coefficient ``c``:
 
-* reconstruction ``t = clip16(((b * S[qb mod 6]) << (qb / 6) + 32) >> 6)``
+* reconstruction ``t = clip16((((b * S[qb mod 6]) << (qb / 6)) + 32) >> 6)``
 * prediction ``p = quant(t, qe)``
 * enhancement level ``e = quant(c, qe)``
 * residual ``r = e - p`` (17 bits, from -65535 to 65535)
@@ -181,7 +181,7 @@ Each engine holds 16 contexts of a 6-bit state and an MPS bit.
      - order-0 Exp-Golomb of ``|r| - 2``
      - bypass
 
-The order-0 Exp-Golomb code of ``v`` is ``k`` ones, one zero and the ``k`` low bits of
+A coefficient's bins are coded in the order of the table. The order-0 Exp-Golomb code of ``v`` is ``k`` ones, one zero and the ``k`` low bits of
 ``v + 1`` (most significant first), where ``k = floor(log2(v + 1))``. A coefficient therefore
 costs 1 bin when ``r = 0``, 3 when ``|r| = 1`` and at most 34 (``k = 15``).
 
@@ -228,7 +228,7 @@ The first bit of every sub-stream is the code value's bit of weight 1/2, which i
 is sent like any other. At the end of a pass the engine codes the terminating bin and then the
 three flush bits ``low[9]``, ``low[8]`` and 1 (``d = 3`` with no carry). What remains in
 ``acc`` is padded with zeros to 56 bits and taken as a unit, the held unit and the counted units
-are sent, and the last unit sent is marked final. Each unit travels as one bitstream word.
+are sent, and the last unit sent is marked final. When nothing remains, no unit is taken. Each unit travels as one bitstream word.
 
 A decoder reads each sub-stream's payload bits in order, discards the first bit, loads the
 9-bit offset and then follows the standard decoding process. Padding and the bits of later
@@ -388,6 +388,8 @@ Clocks and resets
      - 75 ps, 10 ps
 
 The two clocks are asynchronous, and every crossing is inside ``src_cdc`` and ``src_sync``.
+Either clock may run slower than its rated period. Snapshots keep their 16-cycle spacing while
+``clk`` is at least as fast as ``hclk``.
 ``rst_n`` is sampled by a two-stage synchronizer in both directions, so the core reset is
 asserted and released on ``clk`` edges. All core registers, port handshakes included, are reset
 synchronously from it. ``hresetn`` is synchronous to ``hclk`` and resets the AHB slave directly.
@@ -406,7 +408,7 @@ Sustained workload
 The workload is 16 streams of back-to-back windows with every input valid and ``bs_ready``
 high. Coefficients are drawn from a Laplacian distribution whose standard deviation falls with
 frequency, ``256 * 2^(-(x+y)/3)`` for luma and ``128 * 2^(-(x+y)/2)`` for chroma, clipped to
-16 bits. The base levels are ``quant(c, qp_base)``. The quantization parameters are six apart
+16 bits. The base levels are ``quant(c, qp_base)``. Both passes carry the same coefficient ``c``. The quantization parameters are six apart
 per layer (``qp_base = 32``, ``qp_l1 = 26``, ``qp_l2 = 20``), so each enhancement step is half
 the previous one. The distribution and parameters describe a typical operating point and were
 fixed before any throughput was measured.
