@@ -363,6 +363,7 @@ unit: bench-src
 	bash tests/unit/run_front.sh
 	$(PYTHON_EXE) tests/gds_layers/test_check_gds_layers.py
 	python3 tests/views_tables/test_views_tables.py
+	python3 tests/check_vt/test_check_vt.py
 
 bench: bench-src
 	signoff run signoff/src_top.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench

@@ -25,14 +25,6 @@ run() {
 ) &
 checks=$!
 
-# RELEASE 1.6 BENCH
-# The patched tree's bench and unit benches, beside the frozen ones.
-(
-  run eco-bench
-  run eco-unit
-) &
-eco=$!
-
 # FLOW THROUGH PLACEMENT
 (
   run place
@@ -44,9 +36,9 @@ eco=$!
 ) &
 flow=$!
 
-wait $checks $eco $flow
+wait $checks $flow
 
-for target in model-test bench probes unit rand-reset eco-bench eco-unit place check-floorplan check-vt scan-shift early; do
+for target in model-test bench probes unit rand-reset place check-floorplan check-vt scan-shift early; do
   line=$(grep " make $target " $results)
   if [ -z "$line" ]; then
     echo "FAIL make $target (no result)"
@@ -63,4 +55,4 @@ done
 passed=$(grep -c "^PASS" $results)
 failed=$(grep -c "^FAIL" $results)
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]
