@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by working concrete cases through
 R1 to R11 came from the review of the first plan, and S1 to S6 from a second review of the plan
 and requirements. E1 to E5 came from working cases through the window-done change of release
 1.3, P1 to P5 from the power plan of release 1.4, SC1 to SC5 from the spare-cell plan of release
-1.5, and M1 to M5 from the plan of release 1.6's metal-only change on release 1.5's layout. Each
+1.5, and M1 to M5 from the plan of release 1.6's metal-only change on release 1.5's layout. F1
+to F4 are faults found in release 1.6 after its sign-off, fixed in release 1.7. Each
 row gives the failing case, its severity, the fix and the test or run that covers it. Bench runs
 are named by their ``+test`` argument.
 
@@ -391,3 +392,35 @@ Each changed a flow script or the configuration.
      - Only the touched nets are routed, with every other wire held, and the stage fails if any
        other net differs.
      - ``[frozen]``'s ``nets_rerouted`` equal to the touched nets
+   * - F1
+     - After 255 framing errors on a port, no later error sets its ``STATUS`` bit or ``irq``. The
+       error counters stop at 255, and a bit is set only when a snapshot's count is higher than
+       the previous one. A wrapping counter alone does not help, since 0 after 255 is not higher.
+     - high
+     - The counters wrap, and a bit is set when a snapshot shows a count other than the previous
+       snapshot's, as the window count already did.
+     - ``framing_wrap`` (255 errors, the bit cleared, then the 256th, on each port), the wrap
+       case of the ``tb_status`` unit bench, and ``make framing-wrap-bad`` on the old counters
+   * - F2
+     - In ``shift`` the ``rst_n`` exceptions of ``func`` (a 1 ns bound without clock latency and
+       no hold check) stood with the synchronizer's reason. ``test_mode`` bypasses the
+       synchronizer there, so ``rst_n`` drives the synchronous reset of every core register, and
+       the false path removed all their hold checks.
+     - medium
+     - In ``shift``, ``rst_n`` is a ``clk`` input with 30% of the period each way, setup and hold,
+       like the other inputs. The flow's constraints keep its hold check so that hold repair sees
+       those paths.
+     - sign-off ``slack`` in ``shift``, run release_7
+   * - F3
+     - The SLVT share counted filler, decap and tap cells, which are about 60% of the final
+       netlist's instances in release 1.6, so the check would have passed up to about 73,600
+       SLVT cells.
+     - medium
+     - Only placed standard cells are counted, and physical-only cells are reported apart.
+     - ``tests/check_vt`` in ``make unit``, which fails on the old count
+   * - F4
+     - CI ran coverage and mutants only on release 1.5's configuration, because release 1.6's
+       RTL was a patch applied at build time.
+     - medium
+     - The delivered RTL is ``rtl/``, so ``make bench`` in CI measures coverage and mutants on it.
+     - ``make ci``
