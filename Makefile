@@ -28,7 +28,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: power-stage power-groups rand-reset rand-reset-bad bank-rw-bad gated-clock-bad mutant-proofs platform synth floorplan place early check-floorplan report-place check-vt feed-points scan-shift model-test unit bench probes ci clean-flow
+.PHONY: power-stage power-groups rand-reset rand-reset-bad framing-wrap-bad bank-rw-bad gated-clock-bad mutant-proofs platform synth floorplan place early check-floorplan report-place check-vt feed-points scan-shift model-test unit bench probes ci clean-flow
 
 platform: $(PLATFORM_DIR)/config.mk
 
@@ -383,6 +383,35 @@ rand-reset-bad: bench-src
 	  echo "rand-reset-bad: the runs passed on checks that read the state before reset"; exit 1; fi
 	grep -m 3 "^FAIL\|runs passed" build/rand_reset_bad.log
 	grep -q "Assertion failed in src_tb.dut.u_seq" build/rand_reset_bad.log
+
+# The framing_wrap run on a copy of the RTL whose error counters stop at 255 and whose framing
+# bits are set only by a higher count, as before the counters wrapped: must fail.
+FRAMING_BAD = build/framing_wrap_bad
+framing-wrap-bad: bench-src
+	rm -rf $(FRAMING_BAD) && mkdir -p $(FRAMING_BAD)
+	cp -r rtl $(FRAMING_BAD)/rtl
+	sed -i 's/\(base\|enh\)_errors <= \1_errors + 8.d1;/\1_errors <= (\1_errors == 8'"'"'hff) ? \1_errors : \1_errors + 8'"'"'d1;/' \
+	  $(FRAMING_BAD)/rtl/src_seq.sv
+	sed -i 's/!= previous_\(base\|enh\)_errors)/> previous_\1_errors)/' $(FRAMING_BAD)/rtl/src_ahb_regs.sv
+	test "$$(diff rtl/src_seq.sv $(FRAMING_BAD)/rtl/src_seq.sv | grep -c '^[<>]')" = 4
+	test "$$(diff rtl/src_seq.sv $(FRAMING_BAD)/rtl/src_seq.sv | grep -c '^> .*_errors == 8.hff')" = 2
+	test "$$(diff rtl/src_ahb_regs.sv $(FRAMING_BAD)/rtl/src_ahb_regs.sv | grep -c '^[<>]')" = 4
+	test "$$(diff rtl/src_ahb_regs.sv $(FRAMING_BAD)/rtl/src_ahb_regs.sv | grep -c '^> .*> previous_.*_errors)')" = 2
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+	  --x-assign unique --x-initial unique -j 2 --top-module src_tb -Mdir $(FRAMING_BAD)/obj -o bench \
+	  sim/fakeram7_128x64.sv sim/fakeram_256x128.sv \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $(addprefix $(FRAMING_BAD)/,$(RTL_FILES)) $(BENCH_SRC)/src_tb.sv > $(FRAMING_BAD)/build.log 2>&1 || \
+	  { tail -n 20 $(FRAMING_BAD)/build.log; exit 1; }
+	-timeout 300 $(FRAMING_BAD)/obj/bench +test=framing_wrap +period_ns=1.0 > $(FRAMING_BAD).log 2>&1
+	if grep -q "^BENCH PASS" $(FRAMING_BAD).log; then \
+	  echo "framing-wrap-bad: the run passed counters that stop at 255"; exit 1; fi
+	grep "^BENCH FAIL" $(FRAMING_BAD).log
+	for port in base enhancement; do \
+	  grep -q "^BENCH FAIL framing_wrap: $$port port, STATUS after the 256th error: " $(FRAMING_BAD).log && \
+	  grep -q "^BENCH FAIL framing_wrap: $$port port, irq low after the 256th error " $(FRAMING_BAD).log || \
+	  { echo "framing-wrap-bad: no STATUS or irq failure after the $$port port's 256th error"; exit 1; }; \
+	done
 
 # The bank checks on a copy of the RTL whose pass 1 writes back into the bank it reads: must fail.
 bank-rw-bad: bench-src

@@ -63,7 +63,7 @@
       "+test=first_access",
       "+test=shadow_hold",
       "+test=apply_boundary",
-      "+test=framing",
+      "+test=framing +then=framing_wrap",
       "+test=registers +then=core_reset_irq",
       "+test=window_done"
     ],
