@@ -364,6 +364,7 @@ unit: bench-src
 	$(PYTHON_EXE) tests/gds_layers/test_check_gds_layers.py
 	python3 tests/views_tables/test_views_tables.py
 	python3 tests/check_vt/test_check_vt.py
+	python3 tests/eco_table/test_eco_table.py -k used_counted_apart -k cluster_short_of_cells -k used_cluster_unknown
 
 bench: bench-src
 	signoff run signoff/src_top.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench

@@ -5,10 +5,9 @@ Project checks
 measure, and the last column of the table gives the bad input on which each was seen to fail.
 ``make ci`` runs the checks that need no final layout. ``make signoff`` runs the checks of the
 final layout after sign-off (GDS layers, clock at TT, scan shift, IR drop, floorplan, SLVT share
-and the probes). ``make signoff-checks VARIANT=eco`` runs the same checks on the metal-only change
-of release 1.6, with its own sign-off configuration, and the scan and spare checks read its list
-of used spares (``eco/used_spares.tsv``). The metal stage checks its own result as it runs. The
-power, mutant, view, table and input-hold checks are run by hand on a build.
+and the probes). The power, mutant, view, table and input-hold checks are run by hand on a
+build. Release 1.6's metal stage and the checks made for it stay in ``eco/`` and ``scripts/`` and
+run at commit 2b707a0, whose Makefile has their targets.
 
 Checks
 ------
@@ -35,9 +34,11 @@ Checks
      - the floorplan of run full_2, whose die is 1.584:1 (record closure_1), and a held outline
        0.07 um taller than the die
    * - ``scripts/check_vt.py``
-     - SLVT share
-     - ``make check-vt``
-     - a deliberately broken input, once, not recorded
+     - SLVT share of the placed standard cells, with filler, decap and tap cells left out of
+       both counts
+     - ``make check-vt``, its test in ``make unit``
+     - small netlists in ``tests/check_vt``, among them 40% SLVT logic that fill and tap cells
+       bring down to 20% of all instances, which the count of release 1.6 passed
    * - ``scripts/scan_shift.sh``
      - shifts patterns through all 16 chains, then reads the output of each flip-flop by name
        and compares the order with the chain report. The spare flops are counted apart from the
@@ -49,7 +50,7 @@ Checks
      - a chain report with 20 flops of chain 0 reversed, 18 mismatches (``make
        scan-shift-bad``), a chain report that names a spare flop, a tree database with one
        spare flop's CLK open (QN 0), and release 1.6's chain report without its used flop
-       ``spare_ahb0_sdff_0`` (``make scan-shift-used-bad``). A test copy of release 1.5 with a
+       ``spare_ahb0_sdff_0`` (``make scan-shift-used-bad`` at 2b707a0). A test copy of release 1.5 with a
        spare flop spliced into chain 15, whose report left its inversion off the later flops,
        failed on all 731 bits of that chain
    * - ``scripts/check_spares.tcl``
@@ -67,7 +68,7 @@ Checks
        open, each failing for its own reason (``make check-spares-bad``), the placed database,
        whose flops hang on the ``clk`` port before the tree, and release 1.6's list on release
        1.5's final database, where each of the 19 listed spares fails on its tie net and nothing
-       else fails (``make check-spares-used-bad``)
+       else fails (``make check-spares-used-bad`` at 2b707a0)
    * - ``scripts/check_gds_layers.py``
      - counts the shapes of the GDS on each layer of the kit's stack and fails on any above M7
      - ``make check-gds-layers``, its test in ``make unit``
@@ -130,39 +131,16 @@ Checks
        on a spare listed in a cluster that the spare check did not report
      - ``make integration-tables``, its test in ``make unit``
      - a cluster of 26 cells and a spare listed in an unknown cluster (``tests/eco_table``)
-   * - ``scripts/eco_read.py``, ``scripts/eco_table.py``
-     - the integration notes' tables of release 1.6's change in metal, read from release 1.5's and
-       the change's final databases. They stop on a missing input, a used spare whose master,
-       place or orientation differs from release 1.5's, a chain other than the spliced one that
-       changed, a spliced chain whose later flops lack their extra inversion, a ``frozen`` check
-       that did not pass, and a ``nets_rerouted`` other than the number of touched nets
-     - ``make eco-tables``, its test in ``make unit``
-     - the made-up inputs of ``tests/eco_table``, one fault each, and a missing touched-net list,
-       database or sign-off report in ``make eco-tables``
-   * - ``eco/core_reset_irq.py``
-     - the metal stage of release 1.6 stops when a function finds no spare within 60 um of
-       ``u_ahb``, when the router leaves a touched net unrouted, when a copied route differs from
-       the scratch route, and when any net outside the touched list differs from release 1.5's.
-       ``make eco-metal`` also requires its used-spare list to equal ``eco/used_spares.tsv``
-     - ``make eco-metal``, a step of ``make signoff``
-     - every NOR2 spare taken away, where it stops at the first NOR2 it needs ("write data bit 3
-       while CTRL is written"), and the wiring of one held net (``_000000_``) cut after the
-       splice, where it stops on that one net (``make eco-metal-bad``)
-   * - ``eco/bench.patch``
-     - the ``core_reset_irq`` run of the patched bench: ``CTRL`` bit 3, ``irq`` on a core reset
-       and its clear by an apply, writes on the edge that sets ``STATUS`` bit 2, ``hresetn``
-       inside a core reset, and ``ID`` revision 2
-     - ``make eco-bench``, in ``make ci``
-     - the patched bench with release 1.5's AHB slave, both runs failing and only on ``ID``
-       revision 1, the ``CTRL`` read-back of 7 for 0xF and ``irq`` low with ``STATUS`` bit 2 and
-       ``CTRL`` bit 3 set (``make eco-bench-bad``)
-   * - sign-off ``equiv`` on the change before routing
-     - the patched synthesis, with the layout's register names from ``make eco-names``, against
-       the edited database ``5_1_edit.odb`` before any route, so that a wiring fault is found
-       before the scratch route runs
-     - ``signoff run signoff/src_top_eco.toml --only equiv -D final=5_1_edit``
-     - not seen failing. It is sign-off's own check. Trial 4 of run metal_1 passed it with 6 of 6
-       items, as the change's final database did in run release_6
+   * - ``tb/src_tb.patch``
+     - the project's runs on top of the locked bench: ``core_reset_irq`` (``CTRL`` bit 3, ``irq``
+       on a core reset and its clear by an apply, ``hresetn`` inside a core reset, ``ID``
+       revision 2) and ``framing_wrap`` (255 framing errors on a port, the bit cleared, then the
+       256th, which must set the bit and ``irq`` with the count wrapped to 0)
+     - ``make bench``, ``make unit``, ``make rand-reset``, sign-off ``bench`` and ``gatesim``
+     - ``framing_wrap`` on a copy of the RTL whose counters stop at 255 and set the bit only on a
+       rise, failing on ``STATUS`` and ``irq`` after the 256th error on both ports (``make
+       framing-wrap-bad``), and ``core_reset_irq`` on release 1.5's AHB slave (``make
+       eco-bench-bad`` at 2b707a0)
    * - ``scripts/input_hold.tcl``
      - least FF hold slack on paths from the inputs with sign-off's parasitics, for the
        integration notes
@@ -172,18 +150,16 @@ Checks
 Continuous integration
 ----------------------
 
-``make ci`` runs three groups side by side (``scripts/ci.sh``). The checks without layout are:
+``make ci`` runs two groups side by side (``scripts/ci.sh``). The checks without layout are:
 
 * the model's self-tests and a check that the committed cases are current (``model-test``)
 * ``signoff run signoff/src_top.toml --only lock,design,bench,coverage,mutants``, which runs the
-  bench, line and branch coverage at 90% and the mutants (``bench``)
+  bench, line and branch coverage at 90% and the mutants on the delivered RTL (``bench``)
 * the latency probe and the four-state reset simulation (``probes``)
-* the unit benches, the bank checks and the tests of the GDS layer check and the table
-  generator (``unit``)
+* the unit benches, the bank checks and the tests of the GDS layer check, the SLVT share
+  check and the table generators (``unit``)
 * all bench runs with random initial values (``rand-reset``)
 
-Release 1.6's patched bench (``eco-bench``, sign-off's ``lock``, ``design`` and ``bench`` with
-``signoff/src_top_eco.toml``) and its unit benches (``eco-unit``) run as a group of their own.
 The flow runs through placement (``place``). It stops on an unconstrained endpoint, an SDC
 query that matches nothing, an illegal macro or an unconnected supply pin. The floorplan and
 scan check, the SLVT share, the scan shift simulation on the placed netlist and ``signoff run

@@ -678,15 +678,14 @@ revision becomes 2. The change is built into release 1.5's final layout in metal
 would be after tape-out, with every cell and fill cell of release 1.5 where it was and unchanged.
 The interface document gives the registers and their timing.
 
-The frozen design stays at release 1.5: its RTL, testbench, scripts, ``design.json`` and sign-off
-configuration are unchanged, so that ``make signoff`` rebuilds release 1.5's final database and
-signs it off first. The change is a patch in ``eco/`` (the RTL of ``src_ahb_regs``, the bench's new
+For release 1.6 the frozen design stayed at release 1.5, so that ``make signoff`` at 2b707a0
+rebuilds release 1.5's final database and signs it off first. The change is a patch in ``eco/`` (the RTL of ``src_ahb_regs``, the bench's new
 run and the ``ID`` and ``CTRL`` expectations that move), which make applies to a copy under
 ``build/eco/src``, and a stage on release 1.5's final database in the flow variant ``eco``.
 ``signoff/src_top_eco.toml`` judges the result against the same locked limits and the power goal,
 with ``[frozen]`` against release 1.5's final database (ports, base layers, pins and outline kept,
-no cell added, removed, moved or resized). When a later release rebuilds the layout, the patch is
-folded into the RTL.
+no cell added, removed, moved or resized). Release 1.7 folds the patch into the RTL and lays the
+block out again, so the stage and the patches below stay in ``eco/`` and run at 2b707a0 only.
 
 The logic needs 18 gates and one flip-flop. ``hrdata`` and ``irq`` are combinational from the
 registers, so the new terms go between each old driver and the output buffer of ``hrdata[3]``,

@@ -1,14 +1,11 @@
 #!/bin/sh
-# The sign-off run and the project's own checks of the final layout of one flow variant: base
-# (release 1.5, signoff/src_top.toml) or eco (the metal-only change, signoff/src_top_eco.toml).
-# Each runs whatever the others gave; the summary lists each one's result, and the script fails
-# if any failed. signoff's verdict OPEN (every failure on the pending list) counts as run, not as
-# passed.
+# The sign-off run and the project's own checks of the final layout of flow variant base. Each
+# runs whatever the others gave; the summary lists each one's result, and the script fails if any
+# failed. signoff's verdict OPEN (every failure on the pending list) counts as run, not as passed.
 cd "$(dirname "$0")/.."
 variant=${1:-base}
 case $variant in
   base) name=src_top; design=design.json; placed=3_place; used= ;;
-  eco) name=src_top_eco; design=eco/design.json; placed=6_final; used=eco/used_spares.tsv ;;
   *) echo "signoff_checks: unknown variant $variant"; exit 2 ;;
 esac
 mkdir -p build
@@ -31,11 +28,9 @@ step() {
   echo "$result $step_name" >> $summary
 }
 
-# The change's RTL and bench are made again from the committed patches, so that sign-off and
-# the probes read exactly what the repository holds.
-if [ $variant = eco ]; then
-  step eco-src make eco-src
-fi
+# The bench is made again from the committed patch, so that sign-off and the probes read exactly
+# what the repository holds.
+step bench-src make bench-src
 
 step signoff signoff run signoff/$name.toml --out build/signoff/$name
 grep -E "^SIGNOFF" build/check_${variant}_signoff.log >> $summary || echo "FAIL signoff printed no verdict" >> $summary
@@ -52,9 +47,6 @@ step ir-listed env IR_ODB=build/orfs/results/asap7/src_top/$variant/6_final.odb 
 step floorplan make check-floorplan VARIANT=$variant PLACED_STAGE=$placed
 step slvt-share make check-vt VT_STAGE=6_final VARIANT=$variant
 step probes make probes DESIGN_JSON=$design PROBE_OUT=build/probes_$variant
-if [ $variant = eco ]; then
-  step new-paths make eco-paths
-fi
 
 echo "=== $variant summary"
 cat $summary
