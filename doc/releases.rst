@@ -5,6 +5,36 @@ Each release of ``src_top`` is a commit, and the repository holds no tags. The n
 comes first, and each one names the run that built it. The run records in ``runs/`` hold the
 logs.
 
+Release 1.7
+-----------
+
+Release 1.7 is commit @@REL@@, and its build is run release_7, ``make signoff`` in a clean clone of
+exactly that commit. It is a new layout of release 1.6's function with the fixes below, so every
+view is written again and all 48 spare clusters are whole.
+
+Changes
+~~~~~~~
+
+* The framing error counters wrap at 255, and a framing error bit of ``STATUS`` is set when a
+  snapshot shows a count other than the previous snapshot's. In release 1.6 the counters stopped
+  at 255 and the bit was set only on a higher count, so no error after the 255th set it or
+  raised ``irq``. The *Interface* document, section Registers, gives the rule. ``ID`` still reads
+  revision 2, since no register or field was added.
+* Release 1.6's core reset interrupt is in ``rtl/``. The locked bench with ``tb/src_tb.patch``
+  (``make bench-src``) is the project's bench, with the runs ``core_reset_irq`` and
+  ``framing_wrap``. CI's ``make bench`` measures coverage and mutants on the delivered RTL.
+* In ``shift``, ``rst_n`` is timed as a ``clk`` input (3.0 ns each way, setup and hold), because
+  ``test_mode`` bypasses the reset synchronizer. The flow's constraints keep its hold check.
+* The SLVT share counts placed standard cells alone, without filler, decap and tap cells.
+
+Build
+~~~~~
+
+``make signoff`` builds one layout from the RTL again. Release 1.6's metal stage, patches and
+sign-off configuration stay in ``eco/`` and ``signoff/src_top_eco.toml``, and run at 2b707a0.
+
+@@COMPARE@@
+
 Release 1.6
 -----------
 
