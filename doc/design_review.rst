@@ -407,9 +407,11 @@ Each changed a flow script or the configuration.
        synchronizer there, so ``rst_n`` drives the synchronous reset of every core register, and
        the false path removed all their hold checks.
      - medium
-     - In ``shift``, ``rst_n`` is a ``clk`` input with 30% of the period each way, setup and hold,
-       like the other inputs. The flow's constraints keep its hold check so that hold repair sees
-       those paths.
+     - In ``shift``, ``rst_n`` keeps its hold checks against ``clk``, and its 1 ns bound holds
+       from the port to every register, the ``hclk`` side's core reset synchronizer among them.
+       A 3 ns ``clk`` budget, as the other shift inputs have, does not fit in that crossing's
+       1 ns bound. The flow's constraints keep the hold check so that hold repair sees those
+       paths.
      - sign-off ``slack`` in ``shift``, run release_7
    * - F3
      - The SLVT share counted filler, decap and tap cells, which are about 60% of the final

@@ -209,7 +209,7 @@ move all of them by about a picosecond.
      - ``clk``
      - 0 ps, and at most 1.0 ns of wire inside the block
      -
-     - 3.0 ns, setup and hold, since ``test_mode`` bypasses the synchronizer
+     - 0 ps, at most 1.0 ns of wire to every register, hold checked
 
 Every input is assumed driven by ``BUFx2_ASAP7_75t_L`` and every output loaded by 3 fF. These
 drivers and loads are in the block's sign-off only. The timing views and the integration

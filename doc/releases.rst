@@ -23,8 +23,9 @@ Changes
 * Release 1.6's core reset interrupt is in ``rtl/``. The locked bench with ``tb/src_tb.patch``
   (``make bench-src``) is the project's bench, with the runs ``core_reset_irq`` and
   ``framing_wrap``. CI's ``make bench`` measures coverage and mutants on the delivered RTL.
-* In ``shift``, ``rst_n`` is timed as a ``clk`` input (3.0 ns each way, setup and hold), because
-  ``test_mode`` bypasses the reset synchronizer. The flow's constraints keep its hold check.
+* In ``shift``, where ``test_mode`` bypasses the reset synchronizer, ``rst_n`` keeps its hold
+  checks against ``clk`` and its 1 ns bound from the port to every register. The flow's
+  constraints keep its hold check.
 * The SLVT share counts placed standard cells alone, without filler, decap and tap cells.
 
 Build
