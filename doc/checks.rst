@@ -246,9 +246,10 @@ Power and clock tree
 * The hold buffers were classed in run hold_buffers_1. Release 1.5's build has 4,863 (release
   1.4: 5,171, release 1.2: 3,036). The macro inputs fell from 2,488 to 2,073 with the SRAM clock
   pins in the tree's balancing step, and the scan hops between gated groups rose from 1,835 to
-  1,940. Keeping each gate's leaves together in the chain order was not tried.
-* The clock edges reach 52.2 ps at TT against sign-off's 60 ps in release 1.5 (release 1.4:
-  54.7 ps), on a BUFx12 leaf. The BUFx4 leaves that saved most of the tree's power missed that
+  1,940. Release 1.7's build has 4,256. Keeping each gate's leaves together in the chain order
+  was not tried.
+* The clock edges reach 43.2 ps at TT against sign-off's 60 ps in release 1.7 (release 1.5:
+  52.2 ps, release 1.4: 54.7 ps). The BUFx4 leaves that saved most of the tree's power missed that
   bar once routed.
 * Setup at SS fell from +35.5 ps in release 1.4 to +18.3 ps in release 1.5. Run setup_trace_1
   traced the worst path, ``bs_ready`` into ``u_packer.bs_data[56]``, which had +40.6 ps in
@@ -257,10 +258,11 @@ Power and clock tree
   capture came 6.1 ps earlier, because the flop's level-5 tree buffer was rebuilt with half the
   load. The input net took 9.3 ps more, because its 39 um M6 run moved four tracks south
   to lie between two signal nets (7.77 to 10.15 fF). Each part needs new tree cells, a new place
-  or a new route, so the metal-only release 1.6 keeps them, and the fix is left for the next
-  rebuild. The candidates are a gate balance aimed at the ungated mean (about 4.5 ps on every
-  ``clk`` input), the early port-register branches on input paths, and ``bs_ready``'s buffer at
-  its port or double spacing on its net.
+  or a new route. Release 1.7's rebuild reads +41.7 ps on another path
+  (``u_ctx_store.last_grant[0]`` into ``u_ctx_store.memory_write_data[0]``) with none of the
+  candidates tried: a gate balance aimed at the ungated mean (about 4.5 ps on every ``clk``
+  input), the early port-register branches on input paths, and ``bs_ready``'s buffer at its port
+  or double spacing on its net.
 * The tree's balancing step judges lateness on placement estimates. These read the
   port-register skew of closure_4's tree as 26 ps where extraction gave 34.2 ps. Its 8 ps
   threshold was set from closure_4's tree, and on another placement it may take other buffers
@@ -277,9 +279,9 @@ Power and clock tree
 Timing
 ~~~~~~
 
-* Hold at FF is +4.6 ps in sign-off (release_4), on a scan path inside the block from the
-  context store into an engine. Paths from the inputs have +9.9 ps or more (``haddr[7]``), and
-  the west inputs +14.0 ps or more (``make input-hold``). The flow keeps a hold margin of 12 ps
+* Hold at FF is +5.8 ps in sign-off (release_7), into the 128x64 macro input
+  ``u_bank_2.u_mem_0.u_macro/wd_in[63]``. Paths from the inputs have +9.4 ps or more
+  (``base_data[55]``, ``make input-hold``). The flow keeps a hold margin of 12 ps
   on its global-route estimate, and 22 ps on paths from the west and scan inputs, where the
   estimate was up to 19.3 ps above the extraction in closure_3. In run power_3 that margin left
   one miss after routing (-0.78 ps in the flow's extraction), which the hold swaps of the ECO
@@ -311,14 +313,14 @@ Size and layout
 Spare cells
 ~~~~~~~~~~~
 
-* The farthest standard cell of release 1.5's build lies 29.34 um from a cluster centre against
-  the aim of 30 um, in the gap between two bank macros of the west column, so a later placement
-  has little room.
+* The farthest standard cell of release 1.7's build lies 28.30 um from a cluster centre
+  (``g34``) against the aim of 30 um. In release 1.5's build it was 29.34 um, in the gap between
+  two bank macros of the west column, so a placement has little room there.
 * The spare check tests that every cell is covered, not where each cluster sits, so a unit
   cluster placed far from its unit would pass it. Its clock item requires the flop's driver to
   carry the tree builder's leaf name, and the scan check finds the spare flops by their
   ``spare_`` names.
-* Release 1.6 is the first fix made with the spares. It used 19 cells of ``ahb0`` and ``ahb1``
+* Release 1.6, on release 1.5's layout, is the only fix made with the spares so far. It used 19 cells of ``ahb0`` and ``ahb1``
   and needed no delay cell, no spare of another cluster and no forced-open clock gate, so those
   parts of the procedure in the *Integration notes*, section Spare cells, are still untried.
 * With a used-spare list the 30 um limit is still judged from every cluster centre, because a
@@ -327,8 +329,10 @@ Spare cells
   A listed spare counts as tied when any input is on a net driven by a TIEHI or TIELO, so a
   change that ties a spare input to a constant will fail the check.
 
-Metal-only change
-~~~~~~~~~~~~~~~~~
+Metal-only change of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage and its checks run at 2b707a0. What they leave out stands for that release:
 
 * The stage routes the touched nets with the pin access points of release 1.5's database
   (``detailed_route -no_pin_access``), because the router crashed while it wrote its own points
@@ -350,15 +354,16 @@ Verification
 ~~~~~~~~~~~~
 
 * Three of the 30 drawn mutants survive, and one of the 20 in control (sign-off's draw on the
-  current RTL, 27 of 30 and 19 of 20). The bench is locked, and sign-off's design check refuses
-  a ``bind`` in the bench's files as a reach inside the design (``bench/inside``), so the
-  answers below are the project's own checks and do not raise sign-off's count:
+  current RTL, 27 of 30 and 19 of 20, two more proved equivalent). The bench is locked and
+  takes only the project's patch of whole runs, and sign-off's design check refuses a ``bind``
+  in the bench's files as a reach inside the design (``bench/inside``), so the answers below are
+  the project's own checks and do not raise sign-off's count:
 
   - Survivor 1 inverts the clear of ``spill_valid``. ``make mutant-proofs`` proves on the current
     ``src_bank``, clock gate included, that the word the lanes take never differs. The proof
     assumes, without proving it from ``src_seq``, that the lanes take a bank's word two advancing
     edges after its read and that a read is issued only on an advancing edge.
-  - Survivor 7 inverts the clock of one queue entry's gate, which in a zero-delay simulation only
+  - Survivor 8 inverts the clock of one queue entry's gate, which in a zero-delay simulation only
     moves that entry's load to the falling edge. The clock check in ``tests/checks`` fails on it.
     It runs with the project's bench script on the RTL alone, because sign-off flattens the
     netlists for ``gatesim`` and writes the cells inline, so nothing is left to bind to.
@@ -369,15 +374,12 @@ Verification
     starts filling is coded with stream 0's parameters. The bench's cases give every stream the
     same parameters, except ``lowqp``, whose bank 0 window is stream 0, so the bench cannot see
     it. The front-end bench's window-lag runs (``+window_lag=N``, seeds 7 and 8) catch it. Cases
-    that give a bank 0 window a stream of its own parameters might let the locked bench catch
+    that give a bank 0 window a stream of its own parameters might let the patched bench catch
     it, which was not tried.
   - The mutant copies that the proofs and the window-lag runs use are made from the RTL by
     ``tests/mutants/run_proofs.sh`` to match sign-off's drawn mutants, not taken from sign-off's
     mutated netlist.
 
-* Release 1.6's sign-off configuration keeps every module but the AHB slave and the top out of
-  the mutant draw, because only the slave changed. Run release_6 caught 30 of 30 and 20 of 20
-  there, so the survivors above are release 1.5's draw and stand for release 1.6 as well.
 * A gated group with a synchronous reset still tests its load condition behind the gate. A gate
   opened by the reset would otherwise load the registers in the cycle the reset is released. At
   the top level the core reset comes from a flip-flop, so those five branches are not reached
@@ -386,8 +388,8 @@ Verification
   stretched by ``hready``, which is AHB-Lite's rule. The other is a framing section at a slower
   ``hclk`` of 2.8 ns, because two of the drawn mutants show only with snapshots an odd number of
   cycles apart.
-* The latency probe and the SLVT share check were each seen to fail once on a broken input that
-  was not recorded, and no make target repeats that failure.
+* The latency probe was seen to fail once on a broken input that was not recorded, and no make
+  target repeats that failure.
 * The recorded failures of ``make clock-tt`` and ``make input-hold`` are on a missing input
   file only, not on a wrong figure.
 * For release 1.4 we did not run a second clean run of the final commit, or a bench run of the

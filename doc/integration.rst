@@ -4,8 +4,24 @@ Integration notes
 ``src_top`` is one flat hard block on ASAP7 with its own clock trees, ten SRAM macros and a
 power grid that ends on M7 straps. It uses M1 to M7 and leaves no track over it to the chip.
 The ports and the register map are in the *Interface* document. Every figure below comes from
-run release_6 (release 1.6), and the included tables are generated from its views and its
-sign-off report (``make integration-tables VARIANT=eco`` and ``make eco-tables``).
+run release_7 (release 1.7), and the included tables are generated from its views and its
+sign-off report (``make integration-tables``).
+
+Changes in release 1.7
+----------------------
+
+Release 1.7 is a new layout of release 1.6's function, with release 1.6's outline, pins and pin
+order. For the chip this changes:
+
+* the framing error bits: the error counters wrap, and a bit is set whenever a snapshot shows a
+  count other than the previous one, so every error can set it. ``ID`` still reads revision 2.
+  The *Interface* document, section Registers, gives the rule;
+* ``rst_n`` in ``shift``, which reaches every core register directly there and is held to
+  1.0 ns of wire to each of them, with hold checked against ``clk`` (section Port budgets);
+* every view, written again from the new layout. The cells and their places differ from
+  release 1.6, all 48 spare clusters are unused, and the chains hold 9,135 flip-flops in a new
+  order, 667 of them in chain 15. The register of ``CTRL`` bit 3 is an ordinary flip-flop there;
+* the power and the clock insertion in the tables below.
 
 Changes in release 1.6
 ----------------------
@@ -13,8 +29,8 @@ Changes in release 1.6
 Release 1.6 adds a core reset interrupt to release 1.5 as a change in metal on its final layout.
 The outline, pins, pin order and every cell and fill cell of release 1.5 stay where they were,
 so a chip that planned with release 1.5 keeps its floorplan, grid and pin connections. Nineteen
-spare cells of the clusters at ``u_ahb`` were wired to make the change (section Spare cells,
-The change in metal). For the chip this changes:
+spare cells of the clusters at ``u_ahb`` were wired to make the change. For the chip this
+changes:
 
 * the register map: ``CTRL`` bit 3 enables ``STATUS`` bit 2 (core reset since the last apply)
   onto ``irq``, and ``ID`` reads 0x5352_0120 + ENGINES (revision 2). The *Interface* document,
@@ -164,11 +180,9 @@ The budgets are counted from the mean arrival of the port's clock at the block's
 at the pin by the input delay after that arrival. An output is valid at the pin by the period
 less the output delay, and the chip's path from the pin to its own register must fit in the
 output delay. The minimum delays are 0 ps, so the chip's own hold paths must not be faster than
-the block's clock arrival. The block's own hold margin at its inputs is small: in run release_6
-the least is +10.15 ps at FF, from ``hwdata[0]`` into ``u_ahb.interrupt_enable[0]``
-(release 1.4: +9.9 ps), and +14.7 ps on the west edge, from ``base_data[52]`` into
-``u_base_skid.out_data[52]`` (``make input-hold``, with sign-off's parasitics). The paths into
-the new register of release 1.6 have +16.5 ps or more. The AHB inputs' delays count from the
+the block's clock arrival. The block's own hold margin at its inputs is small: in run release_7
+the least is +9.38 ps at FF, on the west edge from ``base_data[55]`` into
+``u_base_skid.out_data[55]`` (``make input-hold``, with sign-off's parasitics). The AHB inputs' delays count from the
 ``hclk`` register nearest the mean arrival, so a change to the set of ``hclk`` registers can
 move all of them by about a picosecond.
 
@@ -223,16 +237,16 @@ The chip feeds each rail on the block's M7 straps at least every 30 um in x and 
 points that the block's IR analysis uses. The block draws the current below from its feed
 points on the workload, and its worst static drop uses the share shown of the 21 mV limit (3%
 of 0.70 V). What is left is what the chip's own grid may add up to the feed points. The first
-table is sign-off's ``power`` and ``ir`` of run release_6, and the chip should plan
-with it. The change in metal left both as they were in release 1.5.
+table is sign-off's ``power`` and ``ir`` of run release_7, and the chip should plan
+with it.
 
 .. include:: integration_power.rst
 
-On the workload at TT the block draws 47.2 mW in sign-off, 67.5 mA a rail at 0.70 V, with each
+On the workload at TT the block draws 47.1 mW in sign-off, 67.3 mA a rail at 0.70 V, with each
 128x64 macro at its Liberty power (2.82 mW, above the specification's 1.5 mW) and the 256x128 at
-the specification's 4 mW. The worst drop, 2.13% on VDD and 2.10% on VSS, is at the 128x64 macro
+the specification's 4 mW. The worst drop, 2.13% on VDD and 2.11% on VSS, is at the 128x64 macro
 ``u_bank_2.u_mem_1``. The second table is the project's own check on the same instance power:
-with the specification's macro power the block draws 35.3 mW and drops 1.53% and 1.67%.
+with the specification's macro power the block draws @@SPECMW@@ and drops @@IRSPEC@@.
 The chip should size its supply for sign-off's figure. The 168 clock gates close the clocks of
 registers that hold their value, so the block's current follows its traffic more than release
 1.3's did; the figures are those of the sustained workload.
@@ -250,8 +264,7 @@ only between shift and capture, and the tester spaces them by whole shift period
 The scan flip-flops have an inverting output, so data is inverted once at every flip-flop. The
 chain report of the hand-off gives, line by line, the chain, the position from ``scan_in``, the
 number of inversions up to that flip-flop's output, and the flip-flop. The chains were ordered
-by clock leaf after the clock tree was built, and release 1.6 adds its spare flip-flop to chain 15
-without reordering the others.
+by clock leaf after the clock tree was built.
 
 .. include:: integration_scan.rst
 
@@ -300,7 +313,7 @@ In an unused spare every data input, the flops' D, SI and SE included, is on the
 every output is open. The flops of ``ahb0`` and ``ahb1`` are clocked by ``hclk`` and the others
 by ``clk``, each from an ungated register leaf of the tree. Unused spare flops are in no scan
 chain, and the chain report does not list them. Every spare but the flops is dont_touch in the
-database. The table counts the spares that release 1.6 uses in each cluster.
+database.
 
 .. include:: integration_spares.rst
 
@@ -317,36 +330,11 @@ A metal-only fix on this layout:
 
 Such a fix skips every step that adds, moves, resizes or swaps a cell, the flow's threshold
 swaps included, so the base layers stay as they are. Sign-off's ``frozen`` check with
-``base_layers`` kept, against release 1.5's final database, confirms it.
+``base_layers`` kept, against this release's final database, confirms it.
 
-The change in metal
-~~~~~~~~~~~~~~~~~~~
-
-Release 1.6 is the first fix made this way. ``CTRL`` bit 3 is a new register, and ``STATUS`` bit 2
-already exists, so the change needs one flip-flop and 18 gates:
-
-* the register is the spare flip-flop ``spare_ahb0_sdff_0`` on ``hclk``, with a NOR2, an AOI22, a
-  NAND2 and two inverters that load it from ``hwdata[3]`` on a ``CTRL`` write, hold it otherwise
-  and clear it while ``hresetn`` is low;
-* a NAND2, an inverter and two NOR2 decode the reads of ``ID`` and ``CTRL`` from the data-phase
-  address;
-* the new terms of ``hrdata[3]``, ``hrdata[4]``, ``hrdata[5]`` and ``irq`` are placed between each
-  old driver and the output buffer of its port, so the old driver stays loaded by the new gate.
-
-The gates take their inputs from nets of release 1.5 whose function was found by simulating the
-address decode with each cell's Liberty function, and from the buffer trees of ``hwdata[3]`` and
-``hresetn``. The new flip-flop joins chain 15 at a hop between two flip-flops on ungated ``hclk``
-leaves like its own. The specification (*Scalable refinement coder*), section Metal-only change,
-release 1.6, gives the selection rules.
-
-Only the touched nets were routed. In a scratch copy of the database every other net was made
-fixed special wiring, the routers saw that wiring as blockage, and the new routes were copied
-back into the change's database. The stage then compared every other net with release 1.5's and
-found none changed. No cell was added, removed, moved or resized, and no filler, antenna diode or
-repair step ran. The tables below are generated by ``make eco-tables`` from the start and change
-databases, the touched nets, both chain reports and sign-off's ``frozen`` check.
-
-.. include:: integration_eco.rst
+Release 1.6 made its core reset interrupt this way on release 1.5's layout, with 19 spares of
+``ahb0`` and ``ahb1``. The *Releases* document describes that change, and its stage runs at
+2b707a0.
 
 Hand-off views
 --------------

@@ -8,7 +8,7 @@ logs.
 Release 1.7
 -----------
 
-Release 1.7 is commit @@REL@@, and its build is run release_7, ``make signoff`` in a clean clone of
+Release 1.7 is commit 6781f6d, and its build is run release_7, ``make signoff`` in a clean clone of
 exactly that commit. It is a new layout of release 1.6's function with the fixes below, so every
 view is written again and all 48 spare clusters are whole.
 
@@ -34,7 +34,45 @@ Build
 ``make signoff`` builds one layout from the RTL again. Release 1.6's metal stage, patches and
 sign-off configuration stay in ``eco/`` and ``signoff/src_top_eco.toml``, and run at 2b707a0.
 
-@@COMPARE@@
+Compared with release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6 (release_6)
+     - Release 1.7 (release_7)
+   * - Power on the workload at TT (mW)
+     - 47.24
+     - 47.11
+   * - Setup, ``func`` at SS (ps)
+     - +18.3
+     - +41.7
+   * - Hold at FF (ps)
+     - +5.8
+     - +5.8
+   * - Clock edges at TT (ps, limit 60)
+     - 52.2
+     - 43.2
+   * - Static drop, VDD and VSS
+     - 2.13%, 2.10%
+     - 2.13%, 2.11%
+   * - Placed instances, hold buffers
+     - 85,985, 4,863
+     - 84,810, 4,256
+   * - Standard-cell area (um2)
+     - 11,083
+     - 10,999
+   * - Wire length (um)
+     - 472,966
+     - 461,713
+   * - SLVT share of placed standard cells
+     - not counted so (6.1% of all instances with fill)
+     - 7.4%
+   * - Spare clusters left whole
+     - 46 of 48
+     - 48 of 48
 
 Release 1.6
 -----------

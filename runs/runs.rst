@@ -361,3 +361,16 @@ gives them.
      - 11,082.6; 472,966 um of wire
      - 85,985
      - ``release_6.rst``
+   * - framing_1
+     - a101115 (flow, clean clone), sign-off at 87142d3
+     - the delivered RTL of release 1.7 to GDS, 8 threads; the first sign-off failed on ``rst_n``
+       into the ``hclk`` core reset synchronizer in ``shift`` (-2.83 ns at SS), and after the
+       constraint fix SIGNOFF PASS with ``--record``, 28 passed
+     - sign-off +41.7
+     - 0
+     - sign-off +5.8 at FF
+     - 0
+     - 0 (router); sign-off drc passed on its sample
+     - 10,998.6; 461,713 um of wire
+     - 84,810
+     - ``framing_1.rst``
