@@ -10,8 +10,8 @@ sign-off report (``make integration-tables``).
 Changes in release 1.7
 ----------------------
 
-Release 1.7 is a new layout of release 1.6's function, with release 1.6's outline, pins and pin
-order. For the chip this changes:
+Release 1.7 is a new layout of release 1.6's function, with release 1.6's outline and every port
+on the same side, layer and edge region. For the chip this changes:
 
 * the framing error bits: the error counters wrap, and a bit is set whenever a snapshot shows a
   count other than the previous one, so every error can set it. ``ID`` still reads revision 2.
@@ -21,6 +21,11 @@ order. For the chip this changes:
 * every view, written again from the new layout. The cells and their places differ from
   release 1.6, all 48 spare clusters are unused, and the chains hold 9,135 flip-flops in a new
   order, 667 of them in chain 15. The register of ``CTRL`` bit 3 is an ordinary flip-flop there;
+* the pin positions. The pin placer sets each pin within its side's region from the new cell
+  placement, so positions along the edge and the order within a side differ from release 1.6
+  (for example ``base_data`` from 32.172 to 42.924 um became 32.364 to 41.772 um, and
+  ``base_sid`` now comes before ``base_valid`` and ``base_last``). The chip must take them from
+  the pin table in section Placement and pins or from the LEF;
 * the power and the clock insertion in the tables below.
 
 Changes in release 1.6
@@ -246,7 +251,7 @@ On the workload at TT the block draws 47.1 mW in sign-off, 67.3 mA a rail at 0.7
 128x64 macro at its Liberty power (2.82 mW, above the specification's 1.5 mW) and the 256x128 at
 the specification's 4 mW. The worst drop, 2.13% on VDD and 2.11% on VSS, is at the 128x64 macro
 ``u_bank_2.u_mem_1``. The second table is the project's own check on the same instance power:
-with the specification's macro power the block draws @@SPECMW@@ and drops @@IRSPEC@@.
+with the specification's macro power the block draws 35.2 mW and drops 1.37% and 1.34%.
 The chip should size its supply for sign-off's figure. The 168 clock gates close the clocks of
 registers that hold their value, so the block's current follows its traffic more than release
 1.3's did; the figures are those of the sustained workload.

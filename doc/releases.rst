@@ -8,9 +8,11 @@ logs.
 Release 1.7
 -----------
 
-Release 1.7 is commit 6781f6d, and its build is run release_7, ``make signoff`` in a clean clone of
-exactly that commit. It is a new layout of release 1.6's function with the fixes below, so every
-view is written again and all 48 spare clusters are whole.
+Release 1.7 is commit 6781f6d, and its build is run release_7, ``make signoff`` in a clean clone
+that reached that commit before its sign-off step (the run record gives the details). The
+commits after it change documents, run records and generated tables. It is a new layout of
+release 1.6's function with the fixes below, so every view is written again, all 48 spare
+clusters are whole, and the pins keep their sides, layers and regions but not their positions.
 
 Changes
 ~~~~~~~

@@ -374,3 +374,15 @@ gives them.
      - 10,998.6; 461,713 um of wire
      - 84,810
      - ``framing_1.rst``
+   * - release_7
+     - 6781f6d (clone made at d33db98, fast-forwarded before sign-off)
+     - ``make signoff`` in a clean clone, 8 threads; framing_1's databases again (SHA-1); SIGNOFF
+       PASS (28 passed) in the run and with ``--release``, every project check passing
+     - sign-off +41.7
+     - 0
+     - sign-off +5.8 at FF
+     - 0
+     - 0 (router); sign-off drc passed on its sample
+     - 10,998.6; 461,713 um of wire
+     - 84,810
+     - ``release_7.rst``
