@@ -286,6 +286,11 @@ Timing
   estimate was up to 19.3 ps above the extraction in closure_3. In run power_3 that margin left
   one miss after routing (-0.78 ps in the flow's extraction), which the hold swaps of the ECO
   stage mended. In release_4 the stage found none.
+* In ``shift``, ``rst_n`` has no outside budget. A 3 ns ``clk`` budget, as the other shift
+  inputs have, failed by 2.83 ns at SS on its path into the ``hclk`` side's core reset
+  synchronizer, because the input delay counts into the crossing's 1 ns bound and the locked
+  limits allow no longer bound (run framing_1). It keeps its hold checks and the 1 ns bound from
+  the port to every register.
 * The script that read -2.09 ps of hold on ``base_data[18]`` in closure_3, where sign-off read
   +0.19 ps, was not traced. On release_2, ``make input-hold`` reads the same worst hold slack
   as sign-off (+5.05 ps).
@@ -296,6 +301,10 @@ Size and layout
 * The block is about 70% over its planned instance count of 50,000, at about 85,000. The
   throughput target needs five engines, since four give 3.30 coefficients per cycle in the
   model. The record of run place_1 gives the counts.
+* The pin placer sets each pin within its side's region from the cell placement, so a new
+  layout moves the pins along their edges. Release 1.7's positions and the order within a side
+  differ from release 1.6's. Holding them between layouts would need a flow change that was not
+  made.
 * The engines' registers spread over most of the die rather than the engine region of the
   specification, because the flat netlist has no placement regions. The layout picture in the
   README shows it.
@@ -380,6 +389,11 @@ Verification
     ``tests/mutants/run_proofs.sh`` to match sign-off's drawn mutants, not taken from sign-off's
     mutated netlist.
 
+* A framing error bit is set when a snapshot's count differs from the previous one's, so exactly
+  256 errors on one port between two snapshots leave no trace. At the rated clocks a snapshot
+  interval holds about 20 beats a port; only with ``hclk`` far slower than ``clk`` can it happen.
+* ``ID`` reads revision 2 in releases 1.6 and 1.7, so software cannot tell the wrapping counters
+  of release 1.7 from the saturating ones of release 1.6.
 * A gated group with a synchronous reset still tests its load condition behind the gate. A gate
   opened by the reset would otherwise load the registers in the cycle the reset is released. At
   the top level the core reset comes from a flip-flop, so those five branches are not reached
