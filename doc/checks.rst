@@ -222,6 +222,14 @@ The aim is 20 minutes. Each run below started from a clean clone with ``NUM_CORE
      - no other run
      - 16
      - 12 of 12, with release 1.6's patched bench and unit benches
+   * - 3b23ebc
+     - run framing_1's detailed routing
+     - 22
+     - 10 of 10, release 1.7's RTL
+   * - 05bdcf0
+     - no other run
+     - 24
+     - 10 of 10
 
 Open items and known weaknesses
 -------------------------------
@@ -412,9 +420,11 @@ Verification
 CI time
 ~~~~~~~
 
-* Four timed CI runs were over the 20-minute aim (29, 25, 23 and 23 minutes), each while a
-  release run shared the machine.
+* Five earlier timed CI runs were over the 20-minute aim (29, 25, 23, 23 and 22 minutes), each
+  while a release or trial run shared the machine.
 * The CI times are from runs on a machine that was shared as the table says, so they vary with
   the load beside them.
-* With ``make eco-bench`` and ``make eco-unit`` beside the other checks, the twelve targets took
-  16 minutes at a4237df. The flow through placement (``make place``, 843 s) sets the time.
+* Release 1.7's CI takes 24 minutes with no other run (05bdcf0), over the 20-minute aim. The
+  flow through placement sets the time: ``make place`` took 1,248 s, 10 minutes of it in global
+  placement at 4 threads, against 843 s for release 1.6's placement at a4237df. The cause of the
+  longer global placement was not traced.
