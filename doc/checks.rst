@@ -397,9 +397,8 @@ Verification
     ``tests/mutants/run_proofs.sh`` to match sign-off's drawn mutants, not taken from sign-off's
     mutated netlist.
 
-* A framing error bit is set when a snapshot's count differs from the previous one's, so exactly
-  256 errors on one port between two snapshots leave no trace. At the rated clocks a snapshot
-  interval holds about 20 beats a port; only with ``hclk`` far slower than ``clk`` can it happen.
+* No bench run drives an ``hclk`` slow enough to reach the framing error bits' limit at a slow
+  ``hclk`` (*Interface* document, section Registers).
 * ``ID`` reads revision 2 in releases 1.6 and 1.7, so software cannot tell the wrapping counters
   of release 1.7 from the saturating ones of release 1.6.
 * A gated group with a synchronous reset still tests its load condition behind the gate. A gate

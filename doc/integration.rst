@@ -13,9 +13,8 @@ Changes in release 1.7
 Release 1.7 is a new layout of release 1.6's function, with release 1.6's outline and every port
 on the same side, layer and edge region. For the chip this changes:
 
-* the framing error bits: the error counters wrap, and a bit is set whenever a snapshot shows a
-  count other than the previous one, so every error can set it. ``ID`` still reads revision 2.
-  The *Interface* document, section Registers, gives the rule;
+* the framing error bits: the error counters wrap, and the *Interface* document, section
+  Registers, gives when a bit is set. ``ID`` still reads revision 2;
 * ``rst_n`` in ``shift``, which reaches every core register directly there and is held to
   1.0 ns of wire to each of them, with hold checked against ``clk`` (section Port budgets);
 * every view, written again from the new layout. The cells and their places differ from

@@ -182,10 +182,12 @@ Bits that no field names read 0 and ignore writes. A QP field written above 51 i
 ``irq`` is a combination of register outputs, so it follows a change of ``CTRL`` or ``STATUS``
 on the same ``hclk`` edge. Snapshots repeat continuously, at least every 16 ``hclk`` cycles while
 ``clk`` is at least as fast as ``hclk``. The 8-bit error counters wrap, and a framing error bit is
-set when a snapshot shows a count other than the previous snapshot's. The window done bit is set when a snapshot shows a windows count other
-than the previous snapshot's, so software learns that windows have been coded without polling
-``WINDOWS``. The 16-bit count wraps, and a snapshot that shows 0 after 0xFFFF sets the bit like
-any other change.
+set when a snapshot shows a count other than the previous snapshot's. A multiple of 256 errors
+between two snapshots leaves the count unchanged and sets no bit, which cannot happen while the
+``hclk`` period is below 15 ``clk`` periods. The window done bit is set when a snapshot shows a
+windows count other than the previous snapshot's, so software learns that windows have been coded
+without polling ``WINDOWS``. The 16-bit count wraps, and a snapshot that shows 0 after 0xFFFF
+sets the bit like any other change.
 
 The previous counts are taken as 0 while the core is in reset, because the core's counters
 restart from 0. A core reset therefore never sets ``STATUS`` bit 0, 1 or 4 by itself, and the

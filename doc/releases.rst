@@ -17,11 +17,10 @@ clusters are whole, and the pins keep their sides, layers and regions but not th
 Changes
 ~~~~~~~
 
-* The framing error counters wrap at 255, and a framing error bit of ``STATUS`` is set when a
-  snapshot shows a count other than the previous snapshot's. In release 1.6 the counters stopped
-  at 255 and the bit was set only on a higher count, so no error after the 255th set it or
-  raised ``irq``. The *Interface* document, section Registers, gives the rule. ``ID`` still reads
-  revision 2, since no register or field was added.
+* The framing error counters wrap at 255, and a framing error bit of ``STATUS`` follows the
+  rule of the *Interface* document, section Registers. In release 1.6 the counters stopped at
+  255 and the bit was set only on a higher count, so no error after the 255th set it or raised
+  ``irq``. ``ID`` still reads revision 2, since no register or field was added.
 * Release 1.6's core reset interrupt is in ``rtl/``. The locked bench with ``tb/src_tb.patch``
   (``make bench-src``) is the project's bench, with the runs ``core_reset_irq`` and
   ``framing_wrap``. CI's ``make bench`` measures coverage and mutants on the delivered RTL.
